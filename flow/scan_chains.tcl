@@ -181,6 +181,19 @@ set listing [open $build/reports/scan_chains.tsv w]
 puts $report [format "%-5s %-9s %6s %10s  %s" chain domain length "wire (mm)" "first and last flop"]
 puts $listing "chain\tposition\tdomain\tinstance"
 
+# Find a bit of a port bus, named plainly or, where synthesis split the
+# bus, as an escaped name
+proc port_bit {name index} {
+    global block
+    foreach candidate [list "$name\[$index\]" "$name\\\[$index\\\]"] {
+        set bterm [$block findBTerm $candidate]
+        if {$bterm ne "NULL"} {
+            return $bterm
+        }
+    }
+    error "no port $name\[$index\]"
+}
+
 # Place a pin buffer at the pin's place on the core edge
 proc place_at_pin {inst bterm} {
     global core units
@@ -201,7 +214,10 @@ foreach {domain order} $chains {
     }
 
     # Buffer the chain input
-    set pin [$block findBTerm "scan_in\\\[$index\\\]"]
+    set pin [port_bit scan_in $index]
+    if {[$pin getNet] eq "NULL"} {
+        $pin connect [odb::dbNet_create $block scan_in_$index]
+    }
     set input [odb::dbInst_create $block $buffer scan_in_buffer_$index]
     set net [odb::dbNet_create $block scan_in_buffered_$index]
     [$input findITerm A] connect [$pin getNet]
@@ -224,17 +240,24 @@ foreach {domain order} $chains {
         incr stitched
     }
 
-    # Replace the tie on the chain output with a buffer
-    set pin [$block findBTerm "scan_out\\\[$index\\\]"]
-    set out_net [$pin getNet]
-    set tie_pin [$out_net getFirstOutput]
+    # Take the chain output off its tie, which may hold other pins too, and
+    # drive it from a buffer. A tie left with nothing to drive goes.
+    set pin [port_bit scan_out $index]
+    set tie_net [$pin getNet]
+    set tie_pin [$tie_net getFirstOutput]
     set tie [$tie_pin getInst]
     if {![string match *__conb_* [[$tie getMaster] getName]]} {
         error "scan_out\[$index\] is driven by [$tie getName], not a tie"
     }
-    $tie_pin disconnect
-    if {[[$tie findITerm HI] getNet] eq "NULL"} {
-        odb::dbInst_destroy $tie
+    $pin disconnect
+    set out_net [odb::dbNet_create $block scan_out_$index]
+    $pin connect $out_net
+    if {![llength [$tie_net getBTerms]] && [llength [$tie_net getITerms]] == 1} {
+        $tie_pin disconnect
+        odb::dbNet_destroy $tie_net
+        if {[[$tie findITerm HI] getNet] eq "NULL"} {
+            odb::dbInst_destroy $tie
+        }
     }
     set output [odb::dbInst_create $block $buffer scan_out_buffer_$index]
     [$output findITerm A] connect $net

@@ -39,7 +39,6 @@ opt_clean -purge
 # Tie constants and clean up
 setundef -zero
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
-splitnets -ports
 opt_clean -purge
 check -assert
 select -assert-none {t:$*}
