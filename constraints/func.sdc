@@ -31,6 +31,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Select every functional clock at the test muxes
 set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low, as nothing shifts in this mode. Scan shift times the
+# shift paths and the scan enable tree.
+set_case_analysis 0 [get_ports scan_en]
 set test_inputs [get_cells {g_lane*.u_rx_clk_mux/u_mux u_ring_clk_mux/u_mux}]
 # Cut the core clock input of each test mux as well, since the timer still
 # sees both clocks behind a mux under case analysis
@@ -59,18 +62,13 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
-set other_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}]
-# Bound scan_en into the lane and ring domains, where it is held low in
-# this mode, by the wires alone as for the other crossings
-set_max_delay 10 -ignore_clock_latency -from [get_ports scan_en] -to $other_clocks
-# Drop the hold check of scan_en into those domains for the same reason
-set_false_path -hold -from [get_ports scan_en] -to $other_clocks
-
 # Chains 0 to 4 shift the lane and ring domains, which run on core_clk only
-# in scan_shift
+# in scan_shift. Their scan data inputs are still timed here.
+set other_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}]
 set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-# Bound those chains' pins against the lane and ring clocks, as for scan_en
+# Bound those chains' pins against the lane and ring clocks, by the wires
+# alone as for the other crossings
 set_max_delay 10 -ignore_clock_latency -from $chain_inputs -to $other_clocks
 set_max_delay 10 -ignore_clock_latency -from $other_clocks -to $chain_outputs
 # Drop their hold checks, as the chains do not shift in this mode
