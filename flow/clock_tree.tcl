@@ -1,11 +1,9 @@
 # Designed clock trees
+source $::env(FLOW_DIR)/clock_balance.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set clock_cells {}
-set tap_records {}
-set inverters {clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16}
-set buffers {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 
 proc microns {value} {
     global units
@@ -15,10 +13,6 @@ proc microns {value} {
 proc dbu {value} {
     global units
     return [expr {round($value * $units)}]
-}
-
-proc master {cell} {
-    return [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
 }
 
 # Add a clock cell at a point given in microns, with its input on a net,
@@ -136,7 +130,7 @@ proc add_leaves {prefix pins input} {
 # cluster level, and the leaves below it, the second. The tap buffer is
 # sized later, so that every tap of a tree arrives together.
 set tap_size $::env(CLOCK_TAP_SIZE)
-proc add_taps {tree prefix pins x y input cluster {size 0}} {
+proc add_taps {prefix pins x y input cluster {size 0}} {
     global tap_size buffers
     if {!$size} {
         set size $tap_size
@@ -148,10 +142,9 @@ proc add_taps {tree prefix pins x y input cluster {size 0}} {
         lassign [centroid $part] center_x center_y
         set net [clock_cell $name [lindex $buffers end] $x [slot $x $y $center_y] $input]
         set net [clock_cell ${name}_cluster $cluster $center_x $center_y $net]
-        set leaves [add_leaves $name $part $net]
-        lappend ::tap_records [list $tree [list $name $buffers] $leaves]
+        set outputs [add_leaves $name $part $net]
         puts [format "Tap %-24s %4d pins, %2d leaves, %5.0f um from its station" $name \
-            [llength $part] [llength $leaves] [expr {abs($center_x - $x) + abs($center_y - $y)}]]
+            [llength $part] [llength $outputs] [expr {abs($center_x - $x) + abs($center_y - $y)}]]
         incr index
     }
 }
@@ -278,7 +271,7 @@ foreach iterm $flops {
 foreach key [lsort [dict keys $groups]] {
     lassign $key column region
     set trunk [expr {$region eq "south" ? "south" : "channel"}]
-    add_taps core_clk core_clk_tap_${column}_$region [dict get $groups $key] \
+    add_taps core_clk_tap_${column}_$region [dict get $groups $key] \
         [lindex $columns $column] $station_y($trunk) $station($trunk,$column) clkinv_16
 }
 
@@ -286,7 +279,6 @@ foreach key [lsort [dict keys $groups]] {
 # beside the pin. An SRAM pin loads its stages far less than a cluster of
 # flops, so its leaf may become a delay cell. The leaf is placed as the
 # widest cell of its ladder and swapped to the strongest once legal.
-set delays {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_4}
 foreach iterm $sram_pins {
     lassign [pin_center $iterm] x y
     set column [nearest_column $x]
@@ -297,8 +289,6 @@ foreach iterm $sram_pins {
     set net [clock_cell $name clkbuf_16 $station_x $station_at $station($trunk,$column)]
     set net [clock_cell ${name}_cluster clkinv_16 $x $y $net]
     move_pins [list $iterm] [clock_cell ${name}_leaf [lindex $delays 0] $x $y $net]
-    lappend tap_records [list core_clk [list $name $buffers ${name}_cluster $inverters \
-        ${name}_leaf $delays] [list ${name}_leaf/X]]
 }
 
 # Feed core_clk to the test clock muxes from the nearest station
@@ -334,16 +324,14 @@ foreach lane {0 1 2 3} {
             $inst swapMaster [master sdlclkp_4]
             regexp {g_entry\\\[(\d+)} [$inst getName] -> entry
             set gated [[$inst findITerm GCLK] getNet]
-            set leaves [add_leaves rx_clk${lane}_entry_$entry [input_loads $gated] $gated]
-            lappend tap_records [list rx_clk$lane {} $leaves]
+            add_leaves rx_clk${lane}_entry_$entry [input_loads $gated] $gated
         } else {
             lappend free $iterm
         }
     }
     lassign [centroid $free] x y
     set name rx_clk${lane}_free
-    set leaves [add_leaves $name $free [clock_cell $name clkbuf_16 $x $y $root]]
-    lappend tap_records [list rx_clk$lane [list $name $buffers] $leaves]
+    add_leaves $name $free [clock_cell $name clkbuf_16 $x $y $root]
 }
 
 # The ring's taps stand at the middle of its flops, which spread east of
@@ -352,7 +340,7 @@ set mux [$block findInst u_ring_clk_mux/u_mux]
 set root [pin_buffer ring_clk $mux]
 set loads [input_loads $root]
 lassign [centroid $loads] x y
-add_taps ring_clk ring_clk_tap $loads $x $y $root clkbuf_16 $::env(CLOCK_RING_TAP_SIZE)
+add_taps ring_clk_tap $loads $x $y $root clkbuf_16 $::env(CLOCK_RING_TAP_SIZE)
 
 # Legalize the clock cells and hold them in place
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -360,99 +348,10 @@ detailed_placement
 foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
 }
+set tap_records [find_tap_records]
 foreach record $tap_records {
     foreach {name ladder} [lindex $record 1] {
         [$block findInst $name] swapMaster [master [lindex $ladder end]]
     }
 }
 puts "Clock cells: [llength $clock_cells]"
-
-# Mean clock arrival at a tap's leaves
-proc leaf_arrival {leaves} {
-    set sum 0.0
-    foreach pin $leaves {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $leaves]}]
-}
-
-# Size the tap cells to meet the latest tap of the same tree, found with
-# every cell at its strongest, in rounds of one step along each ladder,
-# since every swap needs new wire parasitics. A swap never overlaps a
-# neighbour, as no cell grows beyond its first size.
-proc balance_taps {rounds tolerance} {
-    global block tap_records
-    for {set round 1} {$round <= $rounds} {incr round} {
-        estimate_parasitics -placement
-        set arrivals {}
-        foreach record $tap_records {
-            lappend arrivals [leaf_arrival [lindex $record 2]]
-        }
-        if {$round == 1} {
-            set reference {}
-            set index 0
-            foreach record $tap_records arrival $arrivals {
-                set tree [lindex $record 0]
-                if {![dict exists $reference $tree] ||
-                    $arrival > [lindex $arrivals [dict get $reference $tree]]} {
-                    dict set reference $tree $index
-                }
-                incr index
-            }
-        }
-
-        set moved 0
-        set index -1
-        foreach record $tap_records arrival $arrivals {
-            incr index
-            lassign $record tree cells
-            set target [lindex $arrivals [dict get $reference $tree]]
-            set error [expr {$target - $arrival}]
-            if {![llength $cells] || [info exists settled($index)] || abs($error) <= $tolerance} {
-                continue
-            }
-
-            # Past the target since the last step: keep the nearer size
-            set step [expr {$error > 0 ? -1 : 1}]
-            if {[info exists last_step($index)] && $last_step($index) != $step} {
-                if {abs($error) > $last_error($index)} {
-                    lassign $last_cell($index) inst cell
-                    $inst swapMaster [master $cell]
-                }
-                set settled($index) 1
-                continue
-            }
-
-            # Step the cell nearest the pins that can still move
-            for {set cell_index [expr {[llength $cells] - 2}]} {$cell_index >= 0} {incr cell_index -2} {
-                set inst [$block findInst [lindex $cells $cell_index]]
-                set ladder [lindex $cells [expr {$cell_index + 1}]]
-                set cell [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
-                set position [expr {[lsearch $ladder $cell] + $step}]
-                if {$position >= 0 && $position < [llength $ladder]} {
-                    $inst swapMaster [master [lindex $ladder $position]]
-                    set last_step($index) $step
-                    set last_error($index) [expr {abs($error)}]
-                    set last_cell($index) [list $inst $cell]
-                    incr moved
-                    break
-                }
-            }
-        }
-        puts "Balance round $round: $moved of [llength $tap_records] taps resized"
-        if {!$moved} {
-            break
-        }
-    }
-    estimate_parasitics -placement
-    dict for {tree index} $reference {
-        set target [leaf_arrival [lindex $tap_records $index 2]]
-        set worst 0.0
-        foreach record $tap_records {
-            if {[lindex $record 0] eq $tree} {
-                set worst [expr {max($worst, abs([leaf_arrival [lindex $record 2]] - $target))}]
-            }
-        }
-        puts [format "Taps of %-8s balanced to %.3f ns, the farthest %.3f ns off" $tree $target $worst]
-    }
-}

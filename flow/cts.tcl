@@ -12,7 +12,7 @@ source $::env(FLOW_DIR)/clock_tree.tcl
 set ::clock_tree_built 1
 read_constraints func
 step "balance taps"
-balance_taps 16 0.04
+balance_taps 16 0.04 placement
 
 # Insertion delay and skew of every tree at each corner
 proc report_trees {stage} {

@@ -43,15 +43,17 @@ CLOCK_TAP_SIZE ?= 200
 CLOCK_RING_TAP_SIZE ?= 100
 CLOCK_LEAF_SIZE ?= 20
 
-# Routing settings, with the decoupling capacitance in fF
+# Routing settings: the decoupling capacitance in fF, and the net span in um
+# beyond which an SRAM input gets a buffer beside the SRAM
 MIN_ROUTING_LAYER ?= met1
 MAX_ROUTING_LAYER ?= met4
 DECAP_TARGET ?= 1000000
+SRAM_BUFFER_REACH ?= 300
 
 export FLOW_DIR CONSTRAINTS_DIR BUILD_DIR FLOW_HOME PDK_ROOT FLOW_THREADS SLOW_LIB
 export WINDOW CLOCK_PERIOD RTL_FILES
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN NORTH_STRIP READ_CHANNEL EAST_CLEARANCE MACRO_GAP MACRO_HALO
-export PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_TAP_SIZE CLOCK_RING_TAP_SIZE CLOCK_LEAF_SIZE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DECAP_TARGET
+export PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_TAP_SIZE CLOCK_RING_TAP_SIZE CLOCK_LEAF_SIZE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DECAP_TARGET SRAM_BUFFER_REACH
 export SRAM_LIB := $(VIEW_DIR)/$(SRAM).lib
 export TMPDIR := /tmp
 
@@ -121,7 +123,7 @@ $(KEY_DIR)/placed: $(KEY_DIR)/global_place $(FLOW_DIR)/detail_place.tcl FORCE
 $(KEY_DIR)/scan: $(KEY_DIR)/placed $(FLOW_DIR)/scan_chains.tcl FORCE
 	$(call write_key,)
 
-$(KEY_DIR)/cts: $(KEY_DIR)/scan $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl FORCE
+$(KEY_DIR)/cts: $(KEY_DIR)/scan $(addprefix $(FLOW_DIR)/,cts.tcl clock_tree.tcl clock_balance.tcl) FORCE
 	$(call write_key,$(CLOCK_TAP_SIZE) $(CLOCK_RING_TAP_SIZE) $(CLOCK_LEAF_SIZE))
 
 $(KEY_DIR)/shift_hold: $(KEY_DIR)/cts $(FLOW_DIR)/shift_hold.tcl FORCE
@@ -130,8 +132,11 @@ $(KEY_DIR)/shift_hold: $(KEY_DIR)/cts $(FLOW_DIR)/shift_hold.tcl FORCE
 $(KEY_DIR)/repaired: $(KEY_DIR)/shift_hold $(FLOW_DIR)/repair.tcl FORCE
 	$(call write_key,)
 
-$(KEY_DIR)/global_route: $(KEY_DIR)/repaired $(FLOW_DIR)/global_route.tcl FORCE
+$(KEY_DIR)/balanced: $(KEY_DIR)/repaired $(addprefix $(FLOW_DIR)/,balance.tcl clock_balance.tcl grt_settings.tcl) FORCE
 	$(call write_key,)
+
+$(KEY_DIR)/global_route: $(KEY_DIR)/balanced $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/grt_settings.tcl FORCE
+	$(call write_key,$(SRAM_BUFFER_REACH))
 
 $(KEY_DIR)/routed: $(KEY_DIR)/global_route $(FLOW_DIR)/route.tcl FORCE
 	$(call write_key,$(DECAP_TARGET))
@@ -170,7 +175,10 @@ $(BUILD_DIR)/shift_hold.odb: $(KEY_DIR)/shift_hold | $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/repaired.odb: $(KEY_DIR)/repaired | $(BUILD_DIR)/shift_hold.odb
 	$(call run_stage,repair,$(OPENROAD) -no_init -exit $(FLOW_DIR)/repair.tcl)
 
-$(BUILD_DIR)/global_route.odb: $(KEY_DIR)/global_route | $(BUILD_DIR)/repaired.odb
+$(BUILD_DIR)/balanced.odb: $(KEY_DIR)/balanced | $(BUILD_DIR)/repaired.odb
+	$(call run_stage,balance,$(OPENROAD) -no_init -exit $(FLOW_DIR)/balance.tcl)
+
+$(BUILD_DIR)/global_route.odb: $(KEY_DIR)/global_route | $(BUILD_DIR)/balanced.odb
 	$(call run_stage,global_route,$(OPENROAD) -no_init -exit $(FLOW_DIR)/global_route.tcl)
 
 $(BUILD_DIR)/routed.odb: $(KEY_DIR)/routed | $(BUILD_DIR)/global_route.odb
@@ -188,6 +196,13 @@ $(BUILD_DIR)/final.gds: $(KEY_DIR)/gds | $(BUILD_DIR)/final.odb
 	$(call run_stage,gds,klayout -zz -r $(FLOW_DIR)/stream.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd def_file=$(BUILD_DIR)/final.def -rd gds="$(GDS_CELLS)" \
 		-rd top=$(FLOW_DESIGN) -rd out=$@)
+
+# An ECO round times the routed database with the parasitics that sign-off
+# extracted, one SPEF for each corner in ECO_SPEF_DIR
+ECO_SPEF_DIR ?= build/signoff/$(FLOW_DESIGN)/parasitics
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(FLOW_DIR)/eco.tcl
+	$(call run_stage,eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl)
 
 # Hand-off views of the final database: the abstract, the netlist, the
 # constraints of both modes, and parasitics and a timing model per corner
@@ -211,13 +226,6 @@ signoff-flow:
 	rm -rf $(BUILD_DIR)/keys
 	$(MAKE) gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
-
-# An ECO round times the routed database with the parasitics that sign-off
-# extracted, one SPEF for each corner in ECO_SPEF_DIR
-ECO_SPEF_DIR ?= build/signoff/$(FLOW_DESIGN)/parasitics
-
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(FLOW_DIR)/eco.tcl
-	$(call run_stage,eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl)
 
 # Checks of the placed design with its scan chains. The check targets run
 # on the database as it stands, so that a wrong setting or a faulty copy

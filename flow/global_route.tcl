@@ -2,39 +2,84 @@
 set corners {ss_100C_1v60 ff_n40C_1v95}
 source $::env(FLOW_DIR)/setup.tcl
 use_threads 1
-load_stage repaired
+load_stage balanced
 set ::clock_tree_built 1
 read_constraints func
 set_wires
 set reports $build/reports
 file mkdir $reports
 
-# Leave room on the lower layers, which carry the pin access and the SRAM
-# pins. These adjustments are set here and not before placement, where the
-# placer would read them as congestion and inflate the cells.
-step "global route"
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-use_threads 8
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
-use_threads 1
+source $::env(FLOW_DIR)/grt_settings.tcl
 
-# Repair on the global routes, with the router kept in step
-step "repair on global routes"
+# Drive each SRAM input on a long net from a buffer just outside the SRAM.
+# The kit gives an SRAM input little gate area, so a long wire on its last
+# layer breaks the antenna rule, and a diode at the driver does not help.
+step "SRAM input buffers"
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set margin [expr {5 * $units}]
+set reach [expr {$::env(SRAM_BUFFER_REACH) * $units}]
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set span [$net getTermBBox]
+        if {[$span dx] + [$span dy] <= $reach} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set edges [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] \
+            [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+        switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+            0 { set x [expr {[$macro xMin] - $margin}] }
+            1 { set x [expr {[$macro xMax] + $margin}] }
+            2 { set y [expr {[$macro yMin] - $margin}] }
+            3 { set y [expr {[$macro yMax] + $margin}] }
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 \
+            -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name sram_input_buffer_$index -net_name sram_input_$index
+        incr index
+    }
+}
+puts "SRAM inputs buffered: $index"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_connect
+
+step "global route"
+route_globally global_route
+
+# Repair on the global routes, then route the cells that legalizing moved
+step "repair design on global routes"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+step "repair timing on global routes"
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
 detailed_placement
-check_placement -verbose
 global_route -end_incremental
+check_placement -verbose
 
 # Protect the gates, the SRAM inputs included, with diodes
 step "antennas"
@@ -44,7 +89,10 @@ global_connect
 
 step "timing on global routes"
 estimate_parasitics -global_routing
-report_clock_latency -digits 3
+foreach corner $corners {
+    puts "Clock trees at $corner"
+    report_clock_latency -scenes $corner -digits 3
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -8,6 +8,16 @@ read_constraints scan_shift
 set_wires
 estimate_parasitics -placement
 
+# Buffer the scan enable and test mode nets, which span the die from their
+# pins. Neither mode's repair sees them otherwise: func holds both by case
+# analysis, and scan_shift holds test_mode. The case is lifted for this
+# step alone and set again after it.
+step "repair design"
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+
 # Repair hold at both corners before the functional repair, which then
 # keeps the last word on the functional paths
 step "repair hold"
