@@ -29,9 +29,7 @@ step "detailed route"
 proc route {name} {
     global reports
     use_threads 8
-    detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -verbose 1
+    detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 1
     use_threads 1
 }
 route route
