@@ -13,7 +13,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: ci ci-function ci-early test bench
+.PHONY: ci ci-function ci-early test bench signoff
 
 # Run the checks that every landing must pass
 ci: ci-function ci-flow ci-early
@@ -25,6 +25,13 @@ ci-function:
 # Hold the placed database's constraints and taps to the limits
 ci-early: $(PLACED_ODB)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+# Build to GDS, run the whole sign-off, then the project's own checks on
+# the final layout and the hand-off views. The sign-off verdict is kept, and
+# the checks run whatever it is; the target fails if any part failed.
+signoff:
+	@status=0; $(MAKE) signoff-flow || status=1; $(MAKE) -k checks || status=1; $(MAKE) handoff || status=1; \
+	grep '^SIGNOFF ' $(LOG_DIR)/signoff.log || echo 'signoff: no verdict'; exit $$status
 
 # Run the bench alone, without mutants
 bench:

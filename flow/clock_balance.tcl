@@ -3,6 +3,12 @@ set inverters {clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16}
 set buffers {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 set delays {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_4}
 
+# A tap drives a long feed wire, so it stays strong, and a tap arriving
+# early is slowed first at its cluster cell, which drives short wires only
+set tap_buffers {clkbuf_8 clkbuf_16}
+set cluster_inverters {clkinv_4 clkinv_8 clkinv_16}
+set cluster_buffers {clkbuf_4 clkbuf_8 clkbuf_16}
+
 proc master {cell} {
     return [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
 }
@@ -10,7 +16,7 @@ proc master {cell} {
 # Find the taps of a built tree by their names: the tree, each sized cell
 # with its ladder, and the outputs whose mean arrival is the tap's
 proc find_tap_records {} {
-    global inverters buffers delays
+    global inverters buffers delays tap_buffers cluster_inverters cluster_buffers
     set block [ord::get_db_block]
     set leaves {}
     foreach inst [$block getInsts] {
@@ -22,11 +28,11 @@ proc find_tap_records {} {
     foreach tap [lsort [dict keys $leaves]] {
         set outputs [dict get $leaves $tap]
         if {[regexp {^core_clk_tap_\d_[a-z]+_\d+$} $tap]} {
-            lappend records [list core_clk [list $tap $buffers] $outputs]
+            lappend records [list core_clk [list $tap $tap_buffers ${tap}_cluster $cluster_inverters] $outputs]
         } elseif {[regexp {^core_clk_g_zone} $tap]} {
             lappend records [list core_clk [list $tap $buffers ${tap}_cluster $inverters ${tap}_leaf $delays] $outputs]
         } elseif {[regexp {^ring_clk_tap_\d+$} $tap]} {
-            lappend records [list ring_clk [list $tap $buffers] $outputs]
+            lappend records [list ring_clk [list $tap $tap_buffers ${tap}_cluster $cluster_buffers] $outputs]
         } elseif {[regexp {^(rx_clk\d)_free$} $tap -> tree]} {
             lappend records [list $tree [list $tap $buffers] $outputs]
         } elseif {[regexp {^(rx_clk\d)_entry_\d+$} $tap -> tree]} {

@@ -111,12 +111,45 @@ proc split_pins {pins count} {
 # Drive pins through leaf buffers of at most the leaf size, each at the
 # middle of its pins, and return the leaves' outputs
 set leaf_size $::env(CLOCK_LEAF_SIZE)
+set leaf_span $::env(CLOCK_LEAF_SPAN)
+
+# Longer side of the box round some pins, in microns
+proc pin_span {pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [pin_center $pin] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Halve a group again while its pins spread wider than the leaf span, so
+# that a few pins placed far from the rest get a leaf of their own
+proc split_wide {pins} {
+    global leaf_span
+    if {[llength $pins] < 2 || [pin_span $pins] <= $leaf_span} {
+        return [list $pins]
+    }
+    set parts {}
+    foreach part [split_pins $pins 2] {
+        lappend parts {*}[split_wide $part]
+    }
+    return $parts
+}
+
 proc add_leaves {prefix pins input} {
     global leaf_size
     set count [expr {int(ceil([llength $pins] / double($leaf_size)))}]
+    set groups {}
+    foreach part [split_pins $pins $count] {
+        lappend groups {*}[split_wide $part]
+    }
     set outputs {}
     set index 0
-    foreach part [split_pins $pins $count] {
+    foreach part $groups {
         lassign [centroid $part] x y
         move_pins $part [clock_cell ${prefix}_leaf_$index clkbuf_16 $x $y $input]
         lappend outputs ${prefix}_leaf_$index/X

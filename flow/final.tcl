@@ -2,7 +2,7 @@
 set corners {ss_100C_1v60 ff_n40C_1v95}
 source $::env(FLOW_DIR)/setup.tcl
 use_threads 1
-load_stage routed
+load_stage eco
 set ::clock_tree_built 1
 read_constraints func
 set_wires
@@ -14,19 +14,6 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 global_connect
 check_placement -verbose
 
-# Rename each net that shares its name with a cell, as the clock nets do,
-# since a Verilog netlist cannot hold both
-step "net names"
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-puts "Nets renamed: $renamed"
 
 # Write the database and the DEF before extraction, which drops the
 # router's patches from the wires in memory

@@ -38,10 +38,12 @@ MACRO_HALO ?= 10
 PLACE_DENSITY ?= 0.55
 PLACE_TIMING_DRIVEN ?= 0
 
-# Clock tree settings: flops on a core and a ring tap, and on a leaf buffer
+# Clock tree settings: flops on a core and a ring tap and on a leaf buffer,
+# and the widest spread of a leaf's flops in um
 CLOCK_TAP_SIZE ?= 200
 CLOCK_RING_TAP_SIZE ?= 100
-CLOCK_LEAF_SIZE ?= 20
+CLOCK_LEAF_SIZE ?= 16
+CLOCK_LEAF_SPAN ?= 150
 
 # Routing settings: the decoupling capacitance in fF, and the net span in um
 # beyond which an SRAM input gets a buffer beside the SRAM
@@ -50,10 +52,15 @@ MAX_ROUTING_LAYER ?= met4
 DECAP_TARGET ?= 1000000
 SRAM_BUFFER_REACH ?= 300
 
+# ECO margins on the flow's extracted parasitics, in ns. Sign-off's slow
+# corner extracts with maximum RC and read 0.1 ns worse than the flow.
+ECO_SETUP_MARGIN ?= 0.15
+ECO_HOLD_MARGIN ?= 0.05
+
 export FLOW_DIR CONSTRAINTS_DIR BUILD_DIR FLOW_HOME PDK_ROOT FLOW_THREADS SLOW_LIB
 export WINDOW CLOCK_PERIOD RTL_FILES
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN NORTH_STRIP READ_CHANNEL EAST_CLEARANCE MACRO_GAP MACRO_HALO
-export PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_TAP_SIZE CLOCK_RING_TAP_SIZE CLOCK_LEAF_SIZE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DECAP_TARGET SRAM_BUFFER_REACH
+export PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_TAP_SIZE CLOCK_RING_TAP_SIZE CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DECAP_TARGET SRAM_BUFFER_REACH ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export SRAM_LIB := $(VIEW_DIR)/$(SRAM).lib
 export TMPDIR := /tmp
 
@@ -124,7 +131,7 @@ $(KEY_DIR)/scan: $(KEY_DIR)/placed $(FLOW_DIR)/scan_chains.tcl FORCE
 	$(call write_key,)
 
 $(KEY_DIR)/cts: $(KEY_DIR)/scan $(addprefix $(FLOW_DIR)/,cts.tcl clock_tree.tcl clock_balance.tcl) FORCE
-	$(call write_key,$(CLOCK_TAP_SIZE) $(CLOCK_RING_TAP_SIZE) $(CLOCK_LEAF_SIZE))
+	$(call write_key,$(CLOCK_TAP_SIZE) $(CLOCK_RING_TAP_SIZE) $(CLOCK_LEAF_SIZE) $(CLOCK_LEAF_SPAN))
 
 $(KEY_DIR)/shift_hold: $(KEY_DIR)/cts $(FLOW_DIR)/shift_hold.tcl FORCE
 	$(call write_key,)
@@ -141,7 +148,10 @@ $(KEY_DIR)/global_route: $(KEY_DIR)/balanced $(FLOW_DIR)/global_route.tcl $(FLOW
 $(KEY_DIR)/routed: $(KEY_DIR)/global_route $(FLOW_DIR)/route.tcl FORCE
 	$(call write_key,$(DECAP_TARGET))
 
-$(KEY_DIR)/final: $(KEY_DIR)/routed $(FLOW_DIR)/final.tcl FORCE
+$(KEY_DIR)/eco: $(KEY_DIR)/routed $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl FORCE
+	$(call write_key,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(KEY_DIR)/final: $(KEY_DIR)/eco $(FLOW_DIR)/final.tcl FORCE
 	$(call write_key,)
 
 $(KEY_DIR)/gds: $(KEY_DIR)/final $(FLOW_DIR)/stream.py FORCE
@@ -184,7 +194,15 @@ $(BUILD_DIR)/global_route.odb: $(KEY_DIR)/global_route | $(BUILD_DIR)/balanced.o
 $(BUILD_DIR)/routed.odb: $(KEY_DIR)/routed | $(BUILD_DIR)/global_route.odb
 	$(call run_stage,route,$(OPENROAD) -no_init -exit $(FLOW_DIR)/route.tcl)
 
-$(BUILD_DIR)/final.odb: $(KEY_DIR)/final | $(BUILD_DIR)/routed.odb
+# The ECO round extracts the routed layout in a session of its own, then
+# repairs slew, setup and hold on those parasitics and routes what changed
+$(BUILD_DIR)/eco.odb: $(KEY_DIR)/eco | $(BUILD_DIR)/routed.odb
+	$(call run_stage,eco_extract_func,ECO_FROM=routed $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco_extract.tcl)
+	$(call run_stage,eco_func,ECO_MODE=func ECO_FROM=routed ECO_TO=eco_func $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl)
+	$(call run_stage,eco_extract_scan_shift,ECO_FROM=eco_func $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco_extract.tcl)
+	$(call run_stage,eco_scan_shift,ECO_MODE=scan_shift ECO_FROM=eco_func ECO_TO=eco $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl)
+
+$(BUILD_DIR)/final.odb: $(KEY_DIR)/final | $(BUILD_DIR)/eco.odb
 	$(call run_stage,final,$(OPENROAD) -no_init -exit $(FLOW_DIR)/final.tcl)
 
 # Stream the final DEF with the kit's cells and the SRAM
@@ -196,13 +214,6 @@ $(BUILD_DIR)/final.gds: $(KEY_DIR)/gds | $(BUILD_DIR)/final.odb
 	$(call run_stage,gds,klayout -zz -r $(FLOW_DIR)/stream.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd def_file=$(BUILD_DIR)/final.def -rd gds="$(GDS_CELLS)" \
 		-rd top=$(FLOW_DESIGN) -rd out=$@)
-
-# An ECO round times the routed database with the parasitics that sign-off
-# extracted, one SPEF for each corner in ECO_SPEF_DIR
-ECO_SPEF_DIR ?= build/signoff/$(FLOW_DESIGN)/parasitics
-
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(FLOW_DIR)/eco.tcl
-	$(call run_stage,eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl)
 
 # Hand-off views of the final database: the abstract, the netlist, the
 # constraints of both modes, and parasitics and a timing model per corner
@@ -217,15 +228,17 @@ endef
 handoff: $(BUILD_DIR)/final.odb
 	$(handoff_views)
 
-# Rebuild every stage from the RTL, then judge the result. The top
-# Makefile adds the project's own checks.
+# Build every stage that its inputs call for, to GDS, then judge the result
+# with the whole sign-off run. The stages are keyed on content, so that a
+# clean checkout builds them all. The top Makefile adds the project's own
+# checks.
 SIGNOFF ?= signoff
 CONFIG ?= signoff/rossland_esr.toml
+SIGNOFF_OUT ?= build/signoff/$(FLOW_DESIGN)
 
-signoff-flow:
-	rm -rf $(BUILD_DIR)/keys
-	$(MAKE) gds
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+signoff-flow: $(BUILD_DIR)/final.gds
+	@mkdir -p $(LOG_DIR)
+	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log
 
 # Checks of the placed design with its scan chains. The check targets run
 # on the database as it stands, so that a wrong setting or a faulty copy

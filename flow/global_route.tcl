@@ -67,7 +67,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Lift the case analysis on the scan enable and test mode for this step,
+# which would otherwise leave their nets out, and set it again after
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

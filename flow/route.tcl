@@ -8,6 +8,20 @@ set_wires
 set reports $build/reports
 file mkdir $reports
 
+# Rename each net that shares its name with a cell, as the clock nets do,
+# since neither a Verilog netlist nor a SPEF file can hold both
+step "net names"
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "Nets renamed: $renamed"
+
 # Place decoupling cells where the static drop is highest, before the
 # wires, since a cell added after routing can break spacing to them. The
 # capacitance of each cell is its gate area at 8.4 fF/um2.
