@@ -21,8 +21,9 @@ if {$::env(WINDOW) ne ""} {
 read_slang --keep-hierarchy --top $top {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# Elaborate and optimize, keeping every unit as a module
-synth -top $top -noabc
+# Elaborate and optimize, keeping every unit as a module, and every state
+# register in the RTL's encoding, so that sign-off can match it to the RTL
+synth -top $top -noabc -nofsm
 
 # Keep register names for equivalence and the constraints
 splitnets
