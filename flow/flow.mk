@@ -45,12 +45,13 @@ CLOCK_RING_TAP_SIZE ?= 100
 CLOCK_LEAF_SIZE ?= 16
 CLOCK_LEAF_SPAN ?= 150
 
-# Routing settings: the decoupling capacitance in fF, and the net span in um
-# beyond which an SRAM input gets a buffer beside the SRAM
+# Routing settings: the decoupling capacitance in fF, and the net spans in
+# um beyond which an SRAM input or output gets a buffer beside the SRAM
 MIN_ROUTING_LAYER ?= met1
 MAX_ROUTING_LAYER ?= met4
 DECAP_TARGET ?= 1000000
 SRAM_BUFFER_REACH ?= 300
+SRAM_OUTPUT_REACH ?= 100
 
 # ECO margins on the flow's extracted parasitics, in ns. Sign-off's slow
 # corner extracts with maximum RC and read 0.1 ns worse than the flow.
@@ -60,7 +61,7 @@ ECO_HOLD_MARGIN ?= 0.05
 export FLOW_DIR CONSTRAINTS_DIR BUILD_DIR FLOW_HOME PDK_ROOT FLOW_THREADS SLOW_LIB
 export WINDOW CLOCK_PERIOD RTL_FILES
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN NORTH_STRIP READ_CHANNEL EAST_CLEARANCE MACRO_GAP MACRO_HALO
-export PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_TAP_SIZE CLOCK_RING_TAP_SIZE CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DECAP_TARGET SRAM_BUFFER_REACH ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_TAP_SIZE CLOCK_RING_TAP_SIZE CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DECAP_TARGET SRAM_BUFFER_REACH SRAM_OUTPUT_REACH ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export SRAM_LIB := $(VIEW_DIR)/$(SRAM).lib
 export TMPDIR := /tmp
 
@@ -143,7 +144,7 @@ $(KEY_DIR)/balanced: $(KEY_DIR)/repaired $(addprefix $(FLOW_DIR)/,balance.tcl cl
 	$(call write_key,)
 
 $(KEY_DIR)/global_route: $(KEY_DIR)/balanced $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/grt_settings.tcl FORCE
-	$(call write_key,$(SRAM_BUFFER_REACH))
+	$(call write_key,$(SRAM_BUFFER_REACH) $(SRAM_OUTPUT_REACH))
 
 $(KEY_DIR)/routed: $(KEY_DIR)/global_route $(FLOW_DIR)/route.tcl FORCE
 	$(call write_key,$(DECAP_TARGET))

@@ -14,12 +14,16 @@ source $::env(FLOW_DIR)/grt_settings.tcl
 # Drive each SRAM input on a long net from a buffer just outside the SRAM.
 # The kit gives an SRAM input little gate area, so a long wire on its last
 # layer breaks the antenna rule, and a diode at the driver does not help.
-step "SRAM input buffers"
+# Put a buffer just outside the SRAM on each output net that spans more than
+# SRAM_OUTPUT_REACH as well, since an SRAM output may drive 27.56 fF only.
+step "SRAM pin buffers"
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set margin [expr {5 * $units}]
 set reach [expr {$::env(SRAM_BUFFER_REACH) * $units}]
+set output_reach [expr {$::env(SRAM_OUTPUT_REACH) * $units}]
 set index 0
+set outputs 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -27,11 +31,13 @@ foreach inst [$block getInsts] {
     set macro [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" ||
+            !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
             continue
         }
+        set output [$iterm isOutputSignal]
         set span [$net getTermBBox]
-        if {[$span dx] + [$span dy] <= $reach} {
+        if {[$span dx] + [$span dy] <= ($output ? $output_reach : $reach)} {
             continue
         }
         set box [$iterm getBBox]
@@ -45,14 +51,27 @@ foreach inst [$block getInsts] {
             2 { set y [expr {[$macro yMin] - $margin}] }
             3 { set y [expr {[$macro yMax] + $margin}] }
         }
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 \
-            -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-            -buffer_name sram_input_buffer_$index -net_name sram_input_$index
-        incr index
+        set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        if {$output} {
+            set loads {}
+            foreach load [$net getITerms] {
+                if {$load ne $iterm} {
+                    lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                }
+            }
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location $location \
+                -buffer_name sram_output_buffer_$outputs -net_name sram_output_$outputs
+            incr outputs
+        } else {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 \
+                -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+                -location $location -buffer_name sram_input_buffer_$index -net_name sram_input_$index
+            incr index
+        }
     }
 }
 puts "SRAM inputs buffered: $index"
+puts "SRAM outputs buffered: $outputs"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
