@@ -5,3 +5,9 @@ r03-placement,uncommitted,detail_place,-0.059,-0.059,0.051,,,676802,,,,,,,,,"fun
 r04-cts-trial,uncommitted,cts_trial,-1.990,-2820.09,-2.070,,,,,,,,,,,,"no repair; core_clk 2.69 to 5.37 ns, skew 2.68 ns"
 c01-ci-clean-clone,cab6695,detail_place,-0.06,-0.06,0.30,,,,,,,,,,,,"make ci-flow ci-early from a clean clone, empty HOME, 4 threads; synth 30 s, global placement 480 s; signoff --early PARTIAL with lock, constrained, exceptions, sdc, placement passing"
 c02-ci-clean-clone-scan,ba7b806+scan mkdir,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME: function checks PASS (mutants 374 s), flow through scan stitching; the scan stage failed for want of a reports folder, fixed in the next commit; rerun from the scan stage passed every check and signoff --early"
+r06-clock-trees,uncommitted,repair,0.049,0,0.277,,,,0.043,3.856,0.154,0.040,3.383,0.638,1.444,0.288,"designed trees, taps sized on placement parasitics; placement parasitics"
+r07-global-route,uncommitted,global_route,-2.90,-1823,-1.55,694,,,,,,,,,,,"first global route overflowed (694); with adjustments 0.35/0.25/0.05/0.05 and soft blockages at the gap mouths 0; repair then stopped with GRT-0228"
+r08a-first-routed-pass,uncommitted,gds,-0.382,-6.25,,0,,,,,,,,,,,"first GDS; sign-off partial: final netlist unreadable (net named as a cell), bit ports, 2 SRAM antenna nets, scan_en slew 15 ns"
+r08b-second-routed-pass,a1e5765+route rename,route,-0.125,-0.51,0.024,0,0,740508,0.024,3.277,-0.832,-0.317,,,,,"whole sign-off without ECO: rtl (re-encoded FSM), antenna 1 net, slew 2646 pins (scan enable), clock slew 179 pins at tt, scan_shift hold on scan_in[4]; lvs, routing, gatesim 24/24, ir (0.05%), power (139.6 mW) pass"
+r08c-eco-trial,a1e5765+eco trial,eco,-0.122,-0.35,0.039,0,,,0.039,2.942,-0.855,-0.322,,,,,"ECO in func only with 0.03 ns margin on the flow's extraction: setup barely moved; slew 1754 pins (scan enable left out)"
+c03-ci-clean-clone,a1e5765,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, 4 threads: all PASS in 19.5 min"
