@@ -11,3 +11,5 @@ r08a-first-routed-pass,uncommitted,gds,-0.382,-6.25,,0,,,,,,,,,,,"first GDS; sig
 r08b-second-routed-pass,a1e5765+route rename,route,-0.125,-0.51,0.024,0,0,740508,0.024,3.277,-0.832,-0.317,,,,,"whole sign-off without ECO: rtl (re-encoded FSM), antenna 1 net, slew 2646 pins (scan enable), clock slew 179 pins at tt, scan_shift hold on scan_in[4]; lvs, routing, gatesim 24/24, ir (0.05%), power (139.6 mW) pass"
 r08c-eco-trial,a1e5765+eco trial,eco,-0.122,-0.35,0.039,0,,,0.039,2.942,-0.855,-0.322,,,,,"ECO in func only with 0.03 ns margin on the flow's extraction: setup barely moved; slew 1754 pins (scan enable left out)"
 c03-ci-clean-clone,a1e5765,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, 4 threads: all PASS in 19.5 min"
+c04-ci-clean-clone,0c87ad9,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, 4 threads, after -nofsm: all PASS in 21 min"
+r10-final-pass,71ddce0,gds,-0.184,-1.569,0.040,0,0,744817,0.040,3.220,0.197,0.040,3.396,1.015,1.283,0.364,"whole sign-off: FAIL, 25 passed, failed antenna (1 net), slack (setup only), clocks (port skew), electrical, record; drc, lvs, routing, rtl, equiv, gatesim 24/24, ir 0.05%, power 141.7 mW pass; core skew and ring skew over (make check-clocks); Gray buses pass (0.759 ns spread, 4.577 ns delay worst)"
