@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second set of cases was worked later from the
-plan and the requirements alone. Each finding below gives its failing case,
-its severity, the fix taken and the test or run that covers it. Where the
-coverage is still open, the table says so.
+plan and the requirements alone. A third set, on the region sizes and the
+broadcast hop, was worked after the first full pass, from the requirements,
+the revised plan and the figures of the first full layout. Each finding below
+gives its failing case, its severity, the fix taken and the test or run that
+covers it. Where the coverage is still open, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +134,47 @@ coverage is still open, the table says so.
      - The ring domain's reset is synchronized on assertion too; an update
        completes whole or does not start.
      - Bench run ``reset_ring`` (ring reset just before the update edge)
+   * - DR12
+     - Cycle 3 belongs to ``esr_zone_router``, so with every unit held to its
+       region all copies of the broadcast register sit in the north strip.
+       The hop to zone 7's slice grows from about 1.13 mm to 1.9 mm north to
+       south, about 0.43 ns more at ss, and the -0.184 ns miss of the last
+       routed run becomes about -0.6 ns. A single copy in the middle of the
+       south strip is still 1.1 mm from slices 4 and 7, inside the count
+       loop.
+     - serious
+     - Cycle 3 moves into its loads. Each slice has its own input register
+       and each pipe its own copy of the token, in the hierarchy of the unit
+       it feeds, and the router's cycle 2 registers drive them across a
+       whole cycle of wire.
+     - Setup at ss in ``func`` on the routed run (open until the next routed
+       run), bench run ``skew`` (an in-step full bucket, back to back), and
+       the floorplan check of regions. No bench run checks the six-cycle
+       latency itself (open).
+   * - DR13
+     - Strips sized from cell area alone lack east-west tracks. The south
+       strip comes to 17 to 24 um, or 25 to 35 met3 tracks, against a south
+       broadcast of at least 37 bits that runs 1.1 mm each way. A north strip
+       of 70 to 98 um has 103 to 144 tracks against the 109 needed at the cut
+       between lane 1 and the router.
+     - serious
+     - The height of each strip is the larger of its cell area at the stated
+       density and its east-west track demand at about 50% of met3. The north
+       strip is at least 150 um, the south strip about 60 um and the channel
+       about 900 um.
+     - Global route with no overflow, and the congestion map of the placed
+       run
+   * - DR14
+     - The hop from the router to a south slice is about 1.9 mm north to
+       south plus up to 1.45 mm east to west, not 1.5 mm. As a whole cycle of
+       wire it still fits, with about 1.1 ns of wire, 1.0 ns of skew and
+       0.4 ns of uncertainty.
+     - minor
+     - Figure corrected in the plan.
+     - Setup at ss on the routed run (open until the next routed run)
+   * - DR15
+     - The west margin is 3158.36 - 40 - 4 x 683.1 - 3 x 60 = 206 um, not
+       about 180 um.
+     - minor
+     - Figure corrected.
+     - The floorplan check

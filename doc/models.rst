@@ -154,7 +154,9 @@ The pipeline model has one readout pipe with its two zones. Each zone has two
 buckets of two entries in each half. A shot has at most three events in zone p
 and one in zone p + 4, bucket 0. Each rule firing is one core clock cycle. The
 router loads an event, a token or nothing into the broadcast register, and the
-correlator may take the summary of a closed stream.
+correlator may take the summary of a closed stream. The one broadcast register
+of the model stands for the input registers of the slices and the pipe, which
+load the same value in the same cycle.
 
 The cycle follows the specification's data path. The slice reads, increments
 and writes back a bucket count in one cycle, and loads the SRAM write port and

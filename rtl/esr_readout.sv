@@ -44,7 +44,10 @@ module esr_readout #(
     DRAIN
   } phase_t;
 
-  // Delayed token
+  // Broadcast copy and delayed token
+  logic       tok;
+  logic [5:0] tok_tag;
+  logic       tok_half;
   logic       tok_q;
   logic [5:0] tok_tag_q;
   logic       tok_half_q;
@@ -109,21 +112,38 @@ module esr_readout #(
   logic             read_back;
   logic             in_flight;
 
-  // Delay the token behind the notices
-  // A slice sends its notice one cycle after the broadcast, so the delayed
-  // token comes after the last notice of its shot and before the first
-  // notice of the next.
+  // Register the broadcast token
+  // The token is registered here, in step with the slices, because the wire
+  // from the router takes most of a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tok_q <= 1'b0;
+      tok <= 1'b0;
+      tok_half <= 1'b0;
     end else begin
-      tok_q <= bc_tok;
+      tok <= bc_tok;
+      tok_half <= bc_half;
     end
   end
 
   always_ff @(posedge clk) begin
-    tok_tag_q <= bc_tag;
-    tok_half_q <= bc_half;
+    tok_tag <= bc_tag;
+  end
+
+  // Delay the token behind the notices
+  // A slice sends its notice one cycle after its copy of the broadcast, so
+  // the delayed token comes after the last notice of its shot and before
+  // the first notice of the next.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tok_q <= 1'b0;
+    end else begin
+      tok_q <= tok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tok_tag_q <= tok_tag;
+    tok_half_q <= tok_half;
   end
 
   // Track the shot being written

@@ -30,6 +30,9 @@ module esr_zone_router (
   logic [2:0]  route_zone;
   logic        route_tok;
   logic [5:0]  route_tag;
+  logic        route_half;
+  logic        store_tok;
+  logic        store_half;
   logic [95:0] shot_map;
   logic [89:0] next_set;
   logic [4:0]  group;
@@ -42,13 +45,19 @@ module esr_zone_router (
   assign next_zone = zone_map[3*group +: 3];
 
   // Register stage 2 control
+  // The write half flips as the token enters this stage, so each copy
+  // downstream takes the new half in the same edge as the token.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       route_valid <= 1'b0;
       route_tok <= 1'b0;
+      route_half <= 1'b0;
     end else begin
       route_valid <= ev_valid;
       route_tok <= tok_valid;
+      if (tok_valid) begin
+        route_half <= !route_half;
+      end
     end
   end
 
@@ -66,27 +75,15 @@ module esr_zone_router (
     end
   end
 
-  // Broadcast and flip the write half
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bc_valid <= 1'b0;
-      bc_tok <= 1'b0;
-      bc_half <= 1'b0;
-    end else begin
-      bc_valid <= route_valid;
-      bc_tok <= route_tok;
-      if (route_tok) begin
-        bc_half <= !bc_half;
-      end
-    end
-  end
-
-  // Broadcast the data
-  always_ff @(posedge clk) begin
-    bc_word <= route_word;
-    bc_zone <= route_zone;
-    bc_tag <= route_tag;
-  end
+  // Broadcast from the stage 2 registers
+  // Every slice and pipe registers its own copy, so the whole next cycle
+  // is left to the wire across the die. Add no logic here.
+  assign bc_valid = route_valid;
+  assign bc_word = route_word;
+  assign bc_zone = route_zone;
+  assign bc_tok = route_tok;
+  assign bc_tag = route_tag;
+  assign bc_half = route_half;
 
   // Take the map and the set for the new shot
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,16 +100,27 @@ module esr_zone_router (
     end
   end
 
+  // Follow the token into cycle 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_tok <= 1'b0;
+      store_half <= 1'b0;
+    end else begin
+      store_tok <= route_tok;
+      store_half <= route_half;
+    end
+  end
+
   // Store the set with the new write half
-  // The set is written one cycle after the broadcast token, when the pipes
-  // register that token, so a pipe can never start a stream of the half
-  // it is giving up with the new shot's set.
+  // The set is written one cycle after the token reaches the pipes' copies,
+  // in the edge at which the pipes register it again, so a pipe can never
+  // start a stream of the half it is giving up with the new shot's set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_set[0] <= SET_POWER_UP;
       cfg_set[1] <= SET_POWER_UP;
-    end else if (bc_tok) begin
-      cfg_set[bc_half] <= next_set;
+    end else if (store_tok) begin
+      cfg_set[store_half] <= next_set;
     end
   end
 

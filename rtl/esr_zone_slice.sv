@@ -18,15 +18,37 @@ module esr_zone_slice #(
   output logic [3:0]  nt_bucket
 );
 
-  logic [15:0][4:0] count;
   logic             hit;
+  logic [31:0]      word;
+  logic             tok;
+  logic             half;
+  logic [15:0][4:0] count;
   logic [3:0]       bucket;
   logic [4:0]       filled;
   logic             full;
 
-  // Select the event and its bucket count
-  assign hit = bc_valid && (bc_zone == 3'(ZONE));
-  assign bucket = bc_word[13:10];
+  // Register the broadcast
+  // The router's wire to this slice takes most of a cycle, so the count
+  // loop below works only from this local copy. Only the zone compare may
+  // go in front of it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit <= 1'b0;
+      tok <= 1'b0;
+      half <= 1'b0;
+    end else begin
+      hit <= bc_valid && (bc_zone == 3'(ZONE));
+      tok <= bc_tok;
+      half <= bc_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= bc_word;
+  end
+
+  // Select the bucket count
+  assign bucket = word[13:10];
   assign filled = count[bucket];
   assign full = filled[4];
 
@@ -34,7 +56,7 @@ module esr_zone_slice #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (bc_tok) begin
+    end else if (tok) begin
       count <= '0;
     end else if (hit && !full) begin
       count[bucket] <= filled + 5'd1;
@@ -56,8 +78,8 @@ module esr_zone_slice #(
 
   // Register the write address and data
   always_ff @(posedge clk) begin
-    wr_addr <= {bc_half, bucket, filled[3:0]};
-    wr_data <= bc_word;
+    wr_addr <= {half, bucket, filled[3:0]};
+    wr_data <= word;
     nt_bucket <= bucket;
   end
 

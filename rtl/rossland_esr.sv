@@ -78,7 +78,7 @@ module rossland_esr #(
   logic [3:0]       lane_enable;
   logic [4:0]       idle_level;
 
-  // Broadcast
+  // Broadcast from stage 2
   logic             bc_valid;
   logic [31:0]      bc_word;
   logic [2:0]       bc_zone;

@@ -109,3 +109,9 @@ min = 990
 [[goal]]
 figure = "macro_area_um2"
 min = 2276000
+
+# Outline fixed at RTL freeze: 3178.60 x 1988.32 um, from 46% starting
+# utilization at 1.6 : 1
+[[goal]]
+figure = "die_area_um2"
+max = 6320074
