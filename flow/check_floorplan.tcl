@@ -24,7 +24,7 @@ proc microns {value} {
 # Check the flow settings
 step "settings"
 foreach {name wanted} {
-    CORE_UTILIZATION 46 DIE_ASPECT 1.6 NORTH_STRIP 150 READ_CHANNEL 200
+    DIE_WIDTH 3178.60 DIE_HEIGHT 1988.32 NORTH_STRIP 150 SOUTH_STRIP 60
     EAST_CLEARANCE 40 MACRO_GAP 60 MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4
 } {
     if {$::env($name) ne $wanted} {
@@ -55,12 +55,16 @@ if {![near $utilization 46.0 0.5]} {
     fail [format "utilization at the start is %.2f%%" $utilization]
 }
 
-# Check the outline
+# Check the outline fixed at RTL freeze
 set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-puts [format "Die %.2f x %.2f um, aspect %.3f" [microns [$die dx]] [microns [$die dy]] $aspect]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+puts [format "Die %.2f x %.2f um, %.0f um2, aspect %.3f" [microns [$die dx]] [microns [$die dy]] $die_area $aspect]
 if {![near $aspect 1.6 0.01]} {
     fail [format "die aspect is %.3f" $aspect]
+}
+if {$die_area > 6320074.0 || ![near [microns [$die dx]] 3178.60 0.005] || ![near [microns [$die dy]] 1988.32 0.005]} {
+    fail [format "die is %.2f x %.2f um, not the frozen 3178.60 x 1988.32 um" [microns [$die dx]] [microns [$die dy]]]
 }
 
 # Check the SRAM rows, columns, orientations and clearances
@@ -111,12 +115,15 @@ foreach zone [lsort [array names macro]] {
 }
 set channel [microns [expr {[[$macro(0) getBBox] yMin] - [[$macro(4) getBBox] yMax]}]]
 set strip [microns [expr {[$core yMax] - [[$macro(0) getBBox] yMax]}]]
-puts [format "North strip %.1f um, read channel %.1f um" $strip $channel]
-if {$strip < 150.0 || $strip > 157.0 || $channel < 200.0 || $channel > 207.0} {
-    fail "the north strip or the read channel is off its height"
+set south [microns [expr {[[$macro(4) getBBox] yMin] - [$core yMin]}]]
+puts [format "North strip %.1f um, read channel %.1f um, south strip %.1f um" $strip $channel $south]
+if {$strip < 150.0 || $strip > 157.0 || $south < 60.0 || $south > 67.0 || $channel < 880.0} {
+    fail "a strip or the read channel is off its height"
 }
 
-# Check that no row lies in an SRAM halo and soft blockages cover the gaps
+# Check that no row lies in an SRAM halo, and that soft blockages covered
+# the gaps in the floorplan; placement drops them once the regions hold
+# the units
 step "keep-outs"
 set halo [expr {round($::env(MACRO_HALO) * $units) - 1}]
 foreach zone [array names macro] {
@@ -131,7 +138,7 @@ foreach zone [array names macro] {
     }
 }
 set soft {}
-foreach blockage [$block getBlockages] {
+foreach blockage [$start_block getBlockages] {
     if {[$blockage isSoft]} {
         lappend soft [$blockage getBBox]
     }
@@ -151,6 +158,98 @@ foreach zone {0 1 2 4 5 6} {
     }
 }
 puts "Soft blockages: [llength $soft]"
+
+# Check that each unit is held to its region of the plan, and once placed
+# lies inside it. Free cells are the port buffers, the core reset
+# synchronizer and the clock and repair buffers.
+step "regions"
+set unit_region {
+    g_lane(*).u_lane north g_lane(*).u_rx_rst north g_lane(*).u_rx_clk_mux north
+    u_deskew north u_router north g_zone([0-3]).u_slice north
+    g_zone([4-7]).u_slice south
+    g_pipe(0).* pipe0 g_zone(0).u_ram pipe0 g_zone(4).u_ram pipe0
+    g_pipe(1).* pipe1 g_zone(1).u_ram pipe1 g_zone(5).u_ram pipe1
+    g_pipe(2).* pipe2 g_zone(2).u_ram pipe2 g_zone(6).u_ram pipe2
+    g_pipe(3).* pipe3 g_zone(3).u_ram pipe3 g_zone(7).u_ram pipe3
+    u_record record u_rec_rst record
+    u_ring ring u_ring_rst ring u_ring_clk_mux ring u_cfg_rst ring u_stat_rst ring
+}
+# The regions and their groups stand in the floorplan database; the placer
+# drops them once it has placed the units. A legalized cell at a region's
+# edge may be pushed a few rows over it.
+set legal_step 10.0
+foreach region [$start_block getRegions] {
+    set boxes [$region getBoundaries]
+    if {[llength $boxes] != 1} {
+        fail "region [$region getName] has [llength $boxes] boxes"
+        continue
+    }
+    set region_box([$region getName]) [lindex $boxes 0]
+    foreach inst [[lindex [$region getGroups] 0] getInsts] {
+        set planned([$inst getName]) [$region getName]
+    }
+}
+foreach name {north south pipe0 pipe1 pipe2 pipe3 record ring} {
+    if {![info exists region_box($name)]} {
+        fail "region $name is missing"
+    }
+}
+set held 0
+set outside 0
+set loose 0
+set edge 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    set name [string map {\\ "" [ ( ] )} [$inst getName]]
+    set slash [string first / $name]
+    if {$slash < 0} {
+        continue
+    }
+    set unit [string range $name 0 [expr {$slash - 1}]]
+    set wanted ""
+    foreach {pattern region} $unit_region {
+        if {[string match $pattern $unit]} {
+            set wanted $region
+            break
+        }
+    }
+    if {$wanted eq ""} {
+        continue
+    }
+    incr held
+    set name [$inst getName]
+    if {![info exists planned($name)] || $planned($name) ne $wanted} {
+        if {[incr loose] <= 5} {
+            fail "[$inst getName] is not held to region $wanted"
+        }
+        continue
+    }
+    if {[$inst getPlacementStatus] ne "UNPLACED" && [info exists region_box($wanted)]} {
+        set box [$inst getBBox]
+        set fence $region_box($wanted)
+        set beyond [microns [expr {max([$fence xMin] - [$box xMin], [$box xMax] - [$fence xMax],
+                                       [$fence yMin] - [$box yMin], [$box yMax] - [$fence yMax], 0)}]]
+        set farthest [expr {max($farthest, $beyond)}]
+        if {$beyond > 0} {
+            incr edge
+        }
+        if {$beyond > $legal_step && [incr outside] <= 5} {
+            fail [format "%s lies %.1f um outside region %s" [$inst getName] $beyond $wanted]
+        }
+    }
+}
+puts [format "Region cells: %d held, %d not held, %d over the edge by up to %.2f um, %d beyond %.0f um" \
+    $held $loose $edge $farthest $outside $legal_step]
+if {$loose > 5 || $outside > 5} {
+    fail "[expr {$loose + $outside}] cells in all are not held to their regions"
+}
+if {$held < 30000} {
+    fail "only $held cells are held to regions"
+}
 
 # Check that each pin group is on its side and every pin on met2 or met3
 step "pins"

@@ -4,7 +4,8 @@ set buffers {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 set delays {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_4}
 
 # A tap drives a long feed wire, so it stays strong, and a tap arriving
-# early is slowed first at its cluster cell, which drives short wires only
+# early is slowed by the delay cell ahead of it. The north strip's taps,
+# which have none, are trimmed at the tap and the cluster cell.
 set tap_buffers {clkbuf_8 clkbuf_16}
 set cluster_inverters {clkinv_4 clkinv_8 clkinv_16}
 set cluster_buffers {clkbuf_4 clkbuf_8 clkbuf_16}
@@ -27,12 +28,20 @@ proc find_tap_records {} {
     set records {}
     foreach tap [lsort [dict keys $leaves]] {
         set outputs [dict get $leaves $tap]
-        if {[regexp {^core_clk_tap_\d_[a-z]+_\d+$} $tap]} {
+        set stages {}
+        foreach stage {1 2} {
+            if {[$block findInst ${tap}_delay_$stage] ne "NULL"} {
+                lappend stages ${tap}_delay_$stage $delays
+            }
+        }
+        if {[regexp {^core_clk_tap_\d_[a-z]+_\d+$} $tap] && [llength $stages]} {
+            lappend records [list core_clk $stages $outputs]
+        } elseif {[regexp {^core_clk_tap_\d_[a-z]+_\d+$} $tap]} {
             lappend records [list core_clk [list $tap $tap_buffers ${tap}_cluster $cluster_inverters] $outputs]
         } elseif {[regexp {^core_clk_g_zone} $tap]} {
-            lappend records [list core_clk [list $tap $buffers ${tap}_cluster $inverters ${tap}_leaf $delays] $outputs]
+            lappend records [list core_clk [concat $stages [list $tap $buffers ${tap}_cluster $inverters ${tap}_leaf $delays]] $outputs]
         } elseif {[regexp {^ring_clk_tap_\d+$} $tap]} {
-            lappend records [list ring_clk [list $tap $tap_buffers ${tap}_cluster $cluster_buffers] $outputs]
+            lappend records [list ring_clk $stages $outputs]
         } elseif {[regexp {^(rx_clk\d)_free$} $tap -> tree]} {
             lappend records [list $tree [list $tap $buffers] $outputs]
         } elseif {[regexp {^(rx_clk\d)_entry_\d+$} $tap -> tree]} {

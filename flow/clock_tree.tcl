@@ -160,11 +160,13 @@ proc add_leaves {prefix pins input} {
 
 # Cut pins into taps of at most the tap size. Each tap is a buffer at the
 # station that feeds a cluster cell at the middle of its pins, the first
-# cluster level, and the leaves below it, the second. The tap buffer is
-# sized later, so that every tap of a tree arrives together.
+# cluster level, and the leaves below it, the second. A tap that may arrive
+# early gets delay cells ahead of its buffer, which are sized later, so that
+# every tap of a tree arrives together while the buffer stays strong enough
+# for its feed wire.
 set tap_size $::env(CLOCK_TAP_SIZE)
-proc add_taps {prefix pins x y input cluster {size 0}} {
-    global tap_size buffers
+proc add_taps {prefix pins x y input cluster {size 0} {delay 1}} {
+    global tap_size buffers delays
     if {!$size} {
         set size $tap_size
     }
@@ -173,7 +175,12 @@ proc add_taps {prefix pins x y input cluster {size 0}} {
     foreach part [split_pins $pins $count] {
         set name ${prefix}_$index
         lassign [centroid $part] center_x center_y
-        set net [clock_cell $name [lindex $buffers end] $x [slot $x $y $center_y] $input]
+        set at [slot $x $y $center_y]
+        set net $input
+        for {set stage 1} {$stage <= $delay} {incr stage} {
+            set net [clock_cell ${name}_delay_$stage [lindex $delays 0] $x $at $net]
+        }
+        set net [clock_cell $name [lindex $buffers end] $x $at $net]
         set net [clock_cell ${name}_cluster $cluster $center_x $center_y $net]
         set outputs [add_leaves $name $part $net]
         puts [format "Tap %-24s %4d pins, %2d leaves, %5.0f um from its station" $name \
@@ -294,7 +301,9 @@ foreach {trunk y} [list channel $channel_y south $south_y] {
     }
 }
 
-# Tap the flops by station and by strip, north, channel or south
+# Tap the flops by station and by strip, north, channel or south. The north
+# strip's taps are the farthest from their stations and set the insertion
+# delay, so only the others get delay cells.
 set groups {}
 foreach iterm $flops {
     lassign [pin_center $iterm] x y
@@ -305,13 +314,15 @@ foreach key [lsort [dict keys $groups]] {
     lassign $key column region
     set trunk [expr {$region eq "south" ? "south" : "channel"}]
     add_taps core_clk_tap_${column}_$region [dict get $groups $key] \
-        [lindex $columns $column] $station_y($trunk) $station($trunk,$column) clkinv_16
+        [lindex $columns $column] $station_y($trunk) $station($trunk,$column) clkinv_16 0 \
+        [dict get {north 0 channel 1 south 2} $region]
 }
 
 # Clock each SRAM pin through as many stages as the flops, the last two
-# beside the pin. An SRAM pin loads its stages far less than a cluster of
-# flops, so its leaf may become a delay cell. The leaf is placed as the
-# widest cell of its ladder and swapped to the strongest once legal.
+# beside the pin, with a delay cell ahead on the short south trunk. An SRAM
+# pin loads its stages far less than a cluster of flops, so its leaf may
+# become a delay cell. The leaf is placed as the widest cell of its ladder
+# and swapped to the strongest once legal.
 foreach iterm $sram_pins {
     lassign [pin_center $iterm] x y
     set column [nearest_column $x]
@@ -319,7 +330,11 @@ foreach iterm $sram_pins {
     set name core_clk_[clean_name [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
     set station_x [lindex $columns $column]
     set station_at [slot $station_x $station_y($trunk) $y]
-    set net [clock_cell $name clkbuf_16 $station_x $station_at $station($trunk,$column)]
+    set net $station($trunk,$column)
+    if {$trunk eq "south"} {
+        set net [clock_cell ${name}_delay_1 [lindex $delays 0] $station_x $station_at $net]
+    }
+    set net [clock_cell $name clkbuf_16 $station_x $station_at $net]
     set net [clock_cell ${name}_cluster clkinv_16 $x $y $net]
     move_pins [list $iterm] [clock_cell ${name}_leaf [lindex $delays 0] $x $y $net]
 }
@@ -373,11 +388,10 @@ set mux [$block findInst u_ring_clk_mux/u_mux]
 set root [pin_buffer ring_clk $mux]
 set loads [input_loads $root]
 lassign [centroid $loads] x y
-add_taps ring_clk_tap $loads $x $y $root clkbuf_16 $::env(CLOCK_RING_TAP_SIZE)
+add_taps ring_clk_tap $loads $x $y $root clkbuf_16 $::env(CLOCK_RING_TAP_SIZE) 1
 
 # Legalize the clock cells and hold them in place
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 foreach inst $clock_cells {
     $inst setPlacementStatus FIRM
 }

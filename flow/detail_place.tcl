@@ -5,11 +5,9 @@ load_stage global_place
 read_constraints func
 set_wires
 
-# Legalize, with a free site on each side of every tie cell to avoid npc.2
-# errors
+# Legalize
 step "detailed placement"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

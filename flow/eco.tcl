@@ -1,6 +1,6 @@
 # Timing ECO round on the routed rossland_esr, in one mode: func repairs
-# slew, setup and hold on the routed database, then scan_shift repairs slew
-# and hold on the result
+# slew, setup and hold on the routed database, scan_shift slew and hold on
+# the result, and a last round slew and capacitance alone
 set corners {ss_100C_1v60 ff_n40C_1v95}
 source $::env(FLOW_DIR)/setup.tcl
 use_threads 1
@@ -8,14 +8,16 @@ set mode $::env(ECO_MODE)
 load_stage $::env(ECO_FROM)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints $mode
+read_constraints [expr {$mode eq "electrical" ? "func" : $mode}]
 set_wires
 set reports $build/reports
 file mkdir $reports
 
 # Time with the parasitics extracted from the routed layout
 step "read parasitics"
-read_spef $build/eco/$::env(ECO_FROM).spef
+foreach corner $corners {
+    read_spef -corner $corner $build/eco/$::env(ECO_FROM)_$corner.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -33,10 +35,10 @@ global_route -start_incremental
 # Repair slew and capacitance with the case analysis on the scan enable and
 # test mode lifted, which would otherwise leave their nets out; set it again
 # after
-if {$mode eq "func"} {
-    set held {test_mode 0 scan_en 0}
-} else {
+if {$mode eq "scan_shift"} {
     set held {test_mode 1}
+} else {
+    set held {test_mode 0 scan_en 0}
 }
 foreach {port value} $held {
     unset_case_analysis [get_ports $port]
@@ -48,7 +50,9 @@ foreach {port value} $held {
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$mode ne "electrical"} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Legalize the new and resized cells alone, the others locked where they
 # are, so that no routed pin of theirs loses its access (DRT-1231 stopped the

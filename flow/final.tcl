@@ -17,9 +17,9 @@ check_placement -verbose
 
 # Write the database and the DEF before extraction, which drops the
 # router's patches from the wires in memory
-save_stage final
 write_def $build/final.def
 write_verilog $build/final.v
+save_stage final
 
 # Check the routes and time the extracted layout at both corners
 step "checks"

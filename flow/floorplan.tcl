@@ -13,7 +13,7 @@ read_constraints func
 step "scan flops"
 source $::env(FLOW_DIR)/scan.tcl
 
-# Size the core so that the cells and the SRAMs fill the target share of it
+# Measure the cells and the SRAMs
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -29,24 +29,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-puts [format "Cells %.0f um2, %d SRAMs %.0f um2, at %.0f%% a core of %.0f um2" \
-    $cell_area [llength $macros] $macro_area $::env(CORE_UTILIZATION) $core_area]
+puts [format "Cells %.0f um2, %d SRAMs %.0f um2" $cell_area [llength $macros] $macro_area]
 
-# Solve for a die of the given aspect around that core, on the site grid
-set aspect $::env(DIE_ASPECT)
+# Take the outline fixed at RTL freeze, which was sized for 46% at the start,
+# and put the core inside it on the site grid
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set row_height 2.72
 set site_width 0.46
-set spare [expr {(2 * $aspect - 2) * $margin}]
-set height [expr {(sqrt($spare * $spare + 4 * $aspect * $core_area) - $spare) / (2 * $aspect)}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round(($aspect * ($height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
 set left [expr {ceil($margin / $site_width) * $site_width}]
 set bottom [expr {ceil($margin / $row_height) * $row_height}]
-set die_width [expr {$width + 2 * $left}]
-set die_height [expr {$height + 2 * $bottom}]
+set width [expr {floor(($die_width - 2 * $left) / $site_width + 1e-6) * $site_width}]
+set height [expr {floor(($die_height - 2 * $bottom) / $row_height + 1e-6) * $row_height}]
 puts [format "Core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um, aspect %.3f" \
     $width $height $left $bottom $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "Utilization at the start %.1f%%" \
@@ -76,5 +71,8 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # buffer_ports leaves out inputs under case analysis
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net test_mode -buffer_name input_test_mode
+
+# Hold every unit to its region of the plan
+source $::env(FLOW_DIR)/regions.tcl
 
 save_stage floorplan

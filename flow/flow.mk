@@ -25,14 +25,17 @@ CLOCK_PERIOD ?= 12.5
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 # Floorplan settings
-CORE_UTILIZATION ?= 46
-DIE_ASPECT ?= 1.6
+# The outline is fixed at RTL freeze, from 46% utilization at the start and
+# an aspect of 1.6
+DIE_WIDTH ?= 3178.60
+DIE_HEIGHT ?= 1988.32
 CORE_MARGIN ?= 10
 NORTH_STRIP ?= 150
-READ_CHANNEL ?= 200
+SOUTH_STRIP ?= 60
 EAST_CLEARANCE ?= 40
 MACRO_GAP ?= 60
 MACRO_HALO ?= 10
+RECORD_WIDTH ?= 150
 
 # Placement settings
 PLACE_DENSITY ?= 0.55
@@ -53,14 +56,13 @@ DECAP_TARGET ?= 1000000
 SRAM_BUFFER_REACH ?= 300
 SRAM_OUTPUT_REACH ?= 100
 
-# ECO margins on the flow's extracted parasitics, in ns. Sign-off's slow
-# corner extracts with maximum RC and read 0.1 ns worse than the flow.
-ECO_SETUP_MARGIN ?= 0.15
+# ECO margins in ns, on parasitics extracted with sign-off's rules
+ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 
 export FLOW_DIR CONSTRAINTS_DIR BUILD_DIR FLOW_HOME PDK_ROOT FLOW_THREADS SLOW_LIB
 export WINDOW CLOCK_PERIOD RTL_FILES
-export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN NORTH_STRIP READ_CHANNEL EAST_CLEARANCE MACRO_GAP MACRO_HALO
+export DIE_WIDTH DIE_HEIGHT CORE_MARGIN NORTH_STRIP SOUTH_STRIP EAST_CLEARANCE MACRO_GAP MACRO_HALO RECORD_WIDTH
 export PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_TAP_SIZE CLOCK_RING_TAP_SIZE CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DECAP_TARGET SRAM_BUFFER_REACH SRAM_OUTPUT_REACH ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export SRAM_LIB := $(VIEW_DIR)/$(SRAM).lib
 export TMPDIR := /tmp
@@ -68,13 +70,17 @@ export TMPDIR := /tmp
 SETUP := $(FLOW_DIR)/setup.tcl $(SRAM_LIB) $(VIEW_DIR)/$(SRAM).lef
 CONSTRAINTS := $(wildcard $(CONSTRAINTS_DIR)/*.sdc $(CONSTRAINTS_DIR)/*.tcl)
 
-# Run one stage, keep its log and its time, and show its steps
+# Run one stage, keep its log and its time, and show its steps. The stage
+# runs as a process group of its own, which is stopped when make is, so
+# that no stage goes on writing after make has given up on it.
 define run_stage
 	@mkdir -p $(LOG_DIR)
 	@echo "== $(1)"
-	@set -o pipefail; start=$$(date +%s); \
-	$(2) 2>&1 | tee $(LOG_DIR)/$(1).log | { grep --line-buffered -E '^(== |Scan|Cells|Core|Die|Utilization|West|North|Row|Soft|Pins|SRAMs|Crossing|Chains|Domain|Stations|Clock|Taps of|Balance|Timing in|Setup at|class|reg to|into|out of|from ports|to ports|bounded|ss_100C|ff_n40C|worst slack|tns|Overflow|Total|Antenna|Wrote|FAIL|PASS|ERROR|Error|\[ERROR)' || true; }; \
-	status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt; exit $$status
+	@set -m; start=$$(date +%s); \
+	( set -o pipefail; $(2) 2>&1 | tee $(LOG_DIR)/$(1).log | { grep --line-buffered -E '^(== |Scan|Cells|Core|Die|Utilization|West|North|Row|Read channel|Region|Soft|Pins|SRAMs|Crossing|Chains|Domain|Stations|Clock|Taps of|Balance|Timing in|Setup at|class|reg to|into|out of|from ports|to ports|bounded|ss_100C|ff_n40C|worst slack|tns|Overflow|Total|Antenna|Wrote|FAIL|PASS|ERROR|Error|\[ERROR)' || true; } ) & \
+	stage=$$!; trap 'kill -TERM -- -'$$stage' 2>/dev/null; exit 130' INT TERM HUP; \
+	wait $$stage; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt; exit $$status
 endef
 
 # Write a stage key, a hash of the stage's inputs and settings, and replace
@@ -116,8 +122,8 @@ $(VIEW_DIR)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
 $(KEY_DIR)/synth: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(SRAM_LIB) FORCE
 	$(call write_key,$(WINDOW) $(CLOCK_PERIOD))
 
-$(KEY_DIR)/floorplan: $(KEY_DIR)/synth $(SETUP) $(CONSTRAINTS) $(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl macros.tcl pins.tcl) FORCE
-	$(call write_key,$(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN) $(NORTH_STRIP) $(READ_CHANNEL) $(EAST_CLEARANCE) $(MACRO_GAP) $(MACRO_HALO))
+$(KEY_DIR)/floorplan: $(KEY_DIR)/synth $(SETUP) $(CONSTRAINTS) $(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl macros.tcl pins.tcl regions.tcl) FORCE
+	$(call write_key,$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(NORTH_STRIP) $(SOUTH_STRIP) $(EAST_CLEARANCE) $(MACRO_GAP) $(MACRO_HALO) $(RECORD_WIDTH))
 
 $(KEY_DIR)/pdn: $(KEY_DIR)/floorplan $(FLOW_DIR)/pdn.tcl FORCE
 	$(call write_key,)
@@ -128,7 +134,7 @@ $(KEY_DIR)/global_place: $(KEY_DIR)/pdn $(FLOW_DIR)/place.tcl FORCE
 $(KEY_DIR)/placed: $(KEY_DIR)/global_place $(FLOW_DIR)/detail_place.tcl FORCE
 	$(call write_key,)
 
-$(KEY_DIR)/scan: $(KEY_DIR)/placed $(FLOW_DIR)/scan_chains.tcl FORCE
+$(KEY_DIR)/scan: $(KEY_DIR)/placed $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/scan_enable.tcl FORCE
 	$(call write_key,)
 
 $(KEY_DIR)/cts: $(KEY_DIR)/scan $(addprefix $(FLOW_DIR)/,cts.tcl clock_tree.tcl clock_balance.tcl) FORCE
@@ -195,13 +201,20 @@ $(BUILD_DIR)/global_route.odb: $(KEY_DIR)/global_route | $(BUILD_DIR)/balanced.o
 $(BUILD_DIR)/routed.odb: $(KEY_DIR)/routed | $(BUILD_DIR)/global_route.odb
 	$(call run_stage,route,$(OPENROAD) -no_init -exit $(FLOW_DIR)/route.tcl)
 
-# The ECO round extracts the routed layout in a session of its own, then
-# repairs slew, setup and hold on those parasitics and routes what changed
+# Each ECO round extracts its database at both corners, each in a session of
+# its own, then repairs on those parasitics and routes what changed: func
+# repairs slew, setup and hold, scan_shift slew and hold, and the last round
+# slew and capacitance alone on the final wires
+define eco_round
+	$(call run_stage,eco_extract_$(1)_ss,ECO_FROM=$(2) ECO_CORNER=ss_100C_1v60 $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco_extract.tcl)
+	$(call run_stage,eco_extract_$(1)_ff,ECO_FROM=$(2) ECO_CORNER=ff_n40C_1v95 $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco_extract.tcl)
+	$(call run_stage,eco_$(1),ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3) $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl)
+endef
+
 $(BUILD_DIR)/eco.odb: $(KEY_DIR)/eco | $(BUILD_DIR)/routed.odb
-	$(call run_stage,eco_extract_func,ECO_FROM=routed $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco_extract.tcl)
-	$(call run_stage,eco_func,ECO_MODE=func ECO_FROM=routed ECO_TO=eco_func $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl)
-	$(call run_stage,eco_extract_scan_shift,ECO_FROM=eco_func $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco_extract.tcl)
-	$(call run_stage,eco_scan_shift,ECO_MODE=scan_shift ECO_FROM=eco_func ECO_TO=eco $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl)
+	$(call eco_round,func,routed,eco_func)
+	$(call eco_round,scan_shift,eco_func,eco_scan_shift)
+	$(call eco_round,electrical,eco_scan_shift,eco)
 
 $(BUILD_DIR)/final.odb: $(KEY_DIR)/final | $(BUILD_DIR)/eco.odb
 	$(call run_stage,final,$(OPENROAD) -no_init -exit $(FLOW_DIR)/final.tcl)
@@ -216,18 +229,7 @@ $(BUILD_DIR)/final.gds: $(KEY_DIR)/gds | $(BUILD_DIR)/final.odb
 		-rd lefs="$(GDS_LEFS)" -rd def_file=$(BUILD_DIR)/final.def -rd gds="$(GDS_CELLS)" \
 		-rd top=$(FLOW_DESIGN) -rd out=$@)
 
-# Hand-off views of the final database: the abstract, the netlist, the
-# constraints of both modes, and parasitics and a timing model per corner
-define handoff_views
-	$(call run_stage,handoff_abstract,VIEW=abstract $(OPENROAD) -no_init -exit $(FLOW_DIR)/handoff.tcl)
-	$(call run_stage,handoff_func,VIEW=sdc MODE=func $(OPENROAD) -no_init -exit $(FLOW_DIR)/handoff.tcl)
-	$(call run_stage,handoff_scan_shift,VIEW=sdc MODE=scan_shift $(OPENROAD) -no_init -exit $(FLOW_DIR)/handoff.tcl)
-	$(call run_stage,handoff_ss,VIEW=timing CORNER=ss_100C_1v60 $(OPENROAD) -no_init -exit $(FLOW_DIR)/handoff.tcl)
-	$(call run_stage,handoff_ff,VIEW=timing CORNER=ff_n40C_1v95 $(OPENROAD) -no_init -exit $(FLOW_DIR)/handoff.tcl)
-endef
-
-handoff: $(BUILD_DIR)/final.odb
-	$(handoff_views)
+include $(FLOW_DIR)/handoff.mk
 
 # Build every stage that its inputs call for, to GDS, then judge the result
 # with the whole sign-off run. The stages are keyed on content, so that a
@@ -236,10 +238,11 @@ handoff: $(BUILD_DIR)/final.odb
 SIGNOFF ?= signoff
 CONFIG ?= signoff/rossland_esr.toml
 SIGNOFF_OUT ?= build/signoff/$(FLOW_DESIGN)
+SIGNOFF_FLAGS ?=
 
 signoff-flow: $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOG_DIR)
-	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log
+	set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log
 
 # Checks of the placed design with its scan chains. The check targets run
 # on the database as it stands, so that a wrong setting or a faulty copy

@@ -72,8 +72,7 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM inputs buffered: $index"
 puts "SRAM outputs buffered: $outputs"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 global_connect
 
 step "global route"
@@ -92,7 +91,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental
 
 step "repair timing on global routes"
@@ -100,13 +99,14 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental
 check_placement -verbose
 
-# Protect the gates, the SRAM inputs included, with diodes
+# Protect the gates, the SRAM inputs included, by layer jumps alone. Diodes
+# wait for the detailed routes, which show the few nets that still need one.
 step "antennas"
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 

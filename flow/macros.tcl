@@ -10,13 +10,19 @@ set sram_master [[lindex $macros 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($units)}]
 set sram_height [expr {[$sram_master getHeight] / double($units)}]
 
-# Put each top edge 0.8 um above a multiple of 6.9 um, at or below the
-# wanted height. At that offset the wires to the SRAM pins route cleanly.
-proc top_edge {wanted} {
-    return [expr {floor(($wanted - 0.8) / 6.9) * 6.9 + 0.8}]
+# Put each top edge 0.8 um above a multiple of 6.9 um, at that offset the
+# wires to the SRAM pins route cleanly. Row 1 sits at or below the north
+# strip's height, row 2 at or above the south strip's, and the read channel
+# takes the rest.
+proc top_edge {wanted direction} {
+    set steps [expr {($wanted - 0.8) / 6.9}]
+    set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]
+    return [expr {$steps * 6.9 + 0.8}]
 }
-set row_top(1) [top_edge [expr {$core_top - $::env(NORTH_STRIP)}]]
-set row_top(2) [top_edge [expr {$row_top(1) - $sram_height - $::env(READ_CHANNEL)}]]
+set core_bottom [expr {[$core yMin] / double($units)}]
+set row_top(1) [top_edge [expr {$core_top - $::env(NORTH_STRIP)}] down]
+set row_top(2) [top_edge [expr {$core_bottom + $::env(SOUTH_STRIP) + $sram_height}] up]
+puts [format "Read channel %.1f um" [expr {$row_top(1) - $sram_height - $row_top(2)}]]
 
 # Columns from the east, short of the core edge for the read pins on the
 # SRAM's east side, each on the site grid and never closer than the gap

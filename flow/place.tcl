@@ -4,6 +4,20 @@ load_stage pdn
 read_constraints func
 set_wires
 
+# Drop the soft blockages of the SRAM gaps, which lie outside every region.
+# The placer counts every blockage against the free area of each region,
+# and the smaller regions never spread with them in.
+step "soft blockages"
+set block [ord::get_db_block]
+set dropped 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        incr dropped
+    }
+}
+puts "Soft blockages dropped: $dropped"
+
 # Place at a density that leaves room for repair buffers
 step "global placement"
 use_threads 8

@@ -38,8 +38,9 @@ insert_decap -target_cap $::env(DECAP_TARGET) -cells {
 }
 global_connect
 
-# Route, and route again once where the check still finds an antenna; the
-# ECO stage repairs what is left after its own routing
+# Route, then put diodes on the nets that still break an antenna rule and
+# route again, three times at most; the ECO stage repairs what its own
+# routing adds
 step "detailed route"
 proc route {name} {
     global reports
@@ -63,7 +64,7 @@ step "antennas"
 set violations [antenna_nets]
 puts "Antenna violations after routing: $violations"
 set round 0
-while {$violations > 0 && $round < 1} {
+while {$violations > 0 && $round < 3} {
     incr round
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     global_connect

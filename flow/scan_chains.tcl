@@ -276,6 +276,9 @@ puts [read $input]
 close $input
 puts "Chains $index, $stitched flops stitched"
 
+# Rebuild the scan enable by location
+source $::env(FLOW_DIR)/scan_enable.tcl
+
 # Buffer the long pin nets and legalize the new cells
 step "repair design"
 estimate_parasitics -placement
@@ -283,8 +286,7 @@ repair_design
 global_connect
 
 step "detailed placement"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

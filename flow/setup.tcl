@@ -36,11 +36,13 @@ proc load_stage {name} {
     set_dont_use {*/*probe* */*lpflow*}
 }
 
-# Write a stage database
+# Write a stage database under a temporary name and rename it once whole,
+# so that a stopped stage never leaves a database that make would take
 proc save_stage {name} {
     global build
     step "write $name"
-    write_db $build/$name.odb
+    write_db $build/$name.odb.partial
+    file rename -force $build/$name.odb.partial $build/$name.odb
 }
 
 # Read a mode's constraints, and stop on any name that matches nothing
@@ -70,4 +72,23 @@ proc set_wires {} {
 # threads only spin while it waits
 proc use_threads {count} {
     set_thread_count [expr {min($count, $::env(FLOW_THREADS))}]
+}
+
+# Legalize, with a free site on each side of every tie cell to avoid npc.2
+# errors. The regions bind the global placer alone, which leaves every
+# unit's cells inside its region, and are taken down before the first
+# legalization. With them the legalizer keeps the free cells, such as repair
+# and clock buffers, out of every region and off the SRAMs alike, and either
+# finds no site for them or stops. The floorplan database keeps the regions,
+# and the floorplan check holds the placed cells to them.
+proc legalize {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
 }

@@ -25,8 +25,7 @@ report_worst_slack -min
 repair_timing -hold -hold_margin 0.05
 
 step "detailed placement"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 # GDS of rossland_esr from its final DEF
+import os
 import sys
 
 import pya
@@ -45,6 +46,9 @@ if vias == 0:
     print("ERROR the layout has no via cells")
     errors += 1
 
-result.write(out)
+# Write under a temporary name and rename once whole, and only when clean
+if errors:
+    sys.exit(1)
+result.write(out + ".partial.gds")
+os.replace(out + ".partial.gds", out)
 print(f"Wrote {out}")
-sys.exit(1 if errors else 0)

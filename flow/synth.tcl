@@ -45,5 +45,6 @@ check -assert
 select -assert-none {t:$*}
 
 # Write the netlist and the cell count per unit
-write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
 tee -o $out/synth_stat.txt stat -liberty $lib -top $top
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v.partial
+file rename -force $out/synth.v.partial $out/synth.v
