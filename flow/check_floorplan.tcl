@@ -175,8 +175,10 @@ set unit_region {
     u_ring ring u_ring_rst ring u_ring_clk_mux ring u_cfg_rst ring u_stat_rst ring
 }
 # The regions and their groups stand in the floorplan database; the placer
-# drops them once it has placed the units. A legalized cell at a region's
-# edge may be pushed a few rows over it.
+# drops them once it has placed the units. Every unit's cell of the
+# floorplan must be held to its region there, and lie inside it in the
+# database checked, where a legalized cell at a region's edge may be pushed
+# a few rows over. Buffers added later belong to no unit.
 set legal_step 10.0
 foreach region [$start_block getRegions] {
     set boxes [$region getBoundaries]
@@ -199,7 +201,7 @@ set outside 0
 set loose 0
 set edge 0
 set farthest 0.0
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
         continue
@@ -224,11 +226,12 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists planned($name)] || $planned($name) ne $wanted} {
         if {[incr loose] <= 5} {
-            fail "[$inst getName] is not held to region $wanted"
+            fail "$name is not held to region $wanted"
         }
         continue
     }
-    if {[$inst getPlacementStatus] ne "UNPLACED" && [info exists region_box($wanted)]} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] ne "UNPLACED" && [info exists region_box($wanted)]} {
         set box [$inst getBBox]
         set fence $region_box($wanted)
         set beyond [microns [expr {max([$fence xMin] - [$box xMin], [$box xMax] - [$fence xMax],
