@@ -86,9 +86,13 @@
   "bench": {
     "top": "rossland_esr_tb",
     "files": [
+      "tb/esr_bench_pkg.sv",
       "tb/rossland_esr_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "ESR_BENCH_PROBE"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -347,3 +347,60 @@ document do not state. Each is the smallest behaviour that passes the checks.
   starts, its late drops are lost.
 - The pipe's extra token register and the stop of reads in the token's cycle
   have no spare cycle. One register more or less, or one cycle later, fails.
+
+Bench runs that follow the models
+---------------------------------
+
+The bench checks the stale acknowledge, the data path cycles and the flush
+timing of the RTL itself, in runs that also run on both netlists.
+
+**SRAM writes.** The queue SRAM's simulation model reports every write that
+port 0 captures to the bench, through the package ``esr_bench``, when the
+bench defines ``ESR_BENCH_PROBE``. The zone is read from the ``g_zone`` index
+in the instance's name, which the RTL and both netlists keep. In every run each
+write must go to its event's bucket, at the entry after the bucket's last one,
+and each checked stream must have exactly its filed events written. A run in
+which no write is reported fails.
+
+**Six cycles and the bucket loop (run** ``skew`` **).** The bench can't see
+the head register, so it counts from the first core edge that samples the
+lane's write pointer after the word is written, two edges before cycle 0. The
+events carry both flag bits set and arrive on a lane six words behind the
+others, alone in their rounds, so that each meets an empty pipeline. All 64
+must be captured no later than cycle 5, and all are captured in cycle 5. Twenty
+events in step to one bucket must take entries 0 to 15 in sixteen consecutive
+cycles, and the last four are dropped and counted.
+
+**Stale acknowledge (runs** ``reset_lane`` **and** ``reset_core`` **).** Each
+reset is asserted a second time while the acknowledge of the flush that the
+first one ended is still returning: lane resets 150 to 337.5 ns apart, two
+lanes a shot, and core resets 125 to 300 ns apart, each pair with an exact shot
+before and after it. The lanes send idles alone around the resets, so a word
+read stale or twice shows as an out-of-alignment drop or a tag mismatch in the
+status, which must stay 0. Both cases pass. The core case failed on the RTL
+before the fix of design review row DR16, for gaps of 225 and 250 ns: the
+second core flush ended on the old ``lane_ack``, the lane wrote a word that the
+core read, then the lane saw the new request and cleared its write pointer
+while the core kept its read pointer. The core then saw 31 words, read stale
+entries, and its word count excused two lanes, whose events of the next shot
+were lost. The core now raises its request only once the old acknowledge is
+seen low, as the message model checks.
+
+**Rejoin after a flush (run** ``scan`` **).** In scan shift every lane runs on
+``core_clk``, so the four lanes are exact copies of one another. Each lane in
+turn is reset with its release swept in cycles against the other lanes' next
+marker, and sends its own marker nine words late with four events behind it.
+The lane joins that shot if its flush has ended when the boundary forms, and
+misses it otherwise. Each step must end alike for all four lanes, and the sweep
+must hold both outcomes. The idle level is 2 for this part, because a held-up
+boundary would otherwise leave every lane a backlog for good.
+
+**Sorter depth and stream timing (run** ``corners`` **).** An event eight
+places late in every zone must be put in order, so the third photon of its
+target still scores both partners. Four pipes read first streams of 40, 42, 44
+and 46 events and are abandoned in their second streams by the next token, and
+each must read two events fewer there than the pipe before it.
+
+**Mutants no run can catch.** The readout's ``write_half`` and the deskew's
+``tag_mismatch`` without their resets change no output. ``tests/formal``
+holds the proofs, their logs and a record of them.

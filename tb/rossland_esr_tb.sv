@@ -4,10 +4,15 @@ module rossland_esr_tb;
 
   // Runs, each read from tests/cases/<test>.hex, which tests/gen_cases.py writes from the reference model.
   // A stream is one zone of one shot; +records prints every record taken. In every run, a stream in which no two
-  // events lie at a matching distance must send no return, however much of it is read.
+  // events lie at a matching distance must send no return, however much of it is read. The queue SRAM models
+  // report every write through the esr_bench package, so that in every run each write goes to its event's
+  // bucket at the entry after the bucket's last one, back-to-back events take consecutive entries, and each
+  // checked stream has exactly its filed events written. Streams that a case groups must read as many events.
   //   workload      Four lanes at full rate for thirteen shots: every record exact. Prints events_per_kcycle.
   //   skew          Lanes six words apart either way, clocks at four phases and rates, an in-step full
-  //                 bucket: every record exact.
+  //                 bucket: every record exact. Each lane late in turn with 16 timed events alone, each captured
+  //                 by its SRAM no later than cycle 5. Twenty events in step to one bucket: sixteen entries in
+  //                 sixteen cycles, four dropped and counted.
   //   multiphoton   A target of photon pairs and a weaker one, best-two ranking, replacement within the
   //                 separation, late candidates between and beside the kept returns, zones of 256 events, and
   //                 spacings below the tolerance: every record exact. Streams cut part-way while the tolerance
@@ -24,11 +29,13 @@ module rossland_esr_tb;
   //                 shots counted, every record exact after the release.
   //   reset_lane    Lane resets at their minimum length, in mid-shot and at a marker, swept over a core period.
   //                 The words of the first three cycles after each reset are discarded; exact outside the
-  //                 lane's zone.
+  //                 lane's zone. Each lane reset again 150 to 337.5 ns after the first, across the return of
+  //                 the acknowledge: no out-of-alignment drop or tag mismatch, and the next shot exact.
   //   reset_core    Core resets swept over a lane period and during record transfers. Every record taken is
   //                 an exact prefix of its stream and taken once, rec_valid is 0 in reset and in the first
   //                 cycle after it, and the shots after each reset are exact. Markers that reach a lane around
-  //                 a reset are discarded with the flush.
+  //                 a reset are discarded with the flush. Core resets asserted again 125 to 300 ns after the
+  //                 first, across the return of the lanes' acknowledges: status clean and the next shot exact.
   //   reset_ring    Ring resets: only the command at the third edge after the release is taken, and against an
   //                 update edge or a transfer the configuration stays old or new and whole, in readback and in
   //                 the records.
@@ -36,13 +43,17 @@ module rossland_esr_tb;
   //                 power-up configuration returns and every record is exact.
   //   corners       A shot handed back one cycle after it became readable: all its 253 events late. Lanes held
   //                 at a marker until 253 words overflow. Tokens swept over the cycle in which each pipe
-  //                 retires a shot. A stall, after which the merge grants the correlators in turn.
+  //                 retires a shot. A stall, after which the merge grants the correlators in turn. An event
+  //                 eight places late in every zone, put in order. Pipes with first streams of staggered
+  //                 length, abandoned in their second streams: each reads two events fewer than the last.
   //   scan          test_mode = 1 with core_clk at 50 ns: the lanes run on core_clk, their words changing
-  //                 around its falling edge; every record exact.
+  //                 around its falling edge; every record exact. Then at idle level 2 each lane reset with its
+  //                 release swept in cycles against the next boundary: all four lanes rejoin or miss alike.
 
   // Case memory map, in 64-bit words
   localparam int SCRIPT_BASE = 'h0000;
   localparam int OPTIONS = SCRIPT_BASE + 6;
+  localparam int PROBES = SCRIPT_BASE + 7;
   localparam int CONFIG_BASE = 'h1000;
   localparam int CHECK_BASE = 'h1100;
   localparam int CHECK_SIZE = 32;
@@ -196,6 +207,7 @@ module rossland_esr_tb;
   bit          stream_done [0:STREAMS-1];
   logic [1:0]  stream_match [0:STREAMS-1];
   int          stream_score [0:STREAMS-1];
+  int          stream_events [0:STREAMS-1];
   logic [1:0]  shot_match [0:1023];
   int          pipe_stream [0:3];
   int          pipe_key [0:3];
@@ -205,6 +217,28 @@ module rossland_esr_tb;
   int          tag_summaries [0:63];
   longint      tag_cycle [0:63];
   longint      tag_events [0:63];
+
+  // Queue SRAM writes, per zone and per {half, bucket}
+  longint      writes_seen;
+  int          write_pairs;
+  int          write_streak [0:7];
+  int          longest_streak;
+  int          unnamed_writes;
+  real         last_write_time [0:7];
+  logic [8:0]  last_write_address [0:7];
+  int          bucket_entry [0:7][0:31];
+  logic [5:0]  bucket_tag [0:7][0:31];
+  int          stream_writes [0:STREAMS-1];
+
+  // Events timed from their lane buffer write to their SRAM write
+  real         buffer_write_time [logic [31:0]];
+  logic [31:0] probe_driven [0:3];
+  logic [31:0] probe_sampled [0:3];
+  bit          probe_driven_valid [0:3];
+  bit          probe_sampled_valid [0:3];
+  int          probes_timed;
+  int          latency_low;
+  int          latency_high;
 
   // Report and stop
 
@@ -307,6 +341,16 @@ module rossland_esr_tb;
     join_none
   endtask
 
+  // Note the edge that writes a timed event into its lane buffer, the one after the edge that registers it
+  task automatic note_lane_edge(input int lane);
+    if (probe_sampled_valid[lane]) begin
+      buffer_write_time[probe_sampled[lane]] = $realtime;
+    end
+    probe_sampled[lane] = probe_driven[lane];
+    probe_sampled_valid[lane] = probe_driven_valid[lane];
+    probe_driven_valid[lane] = 1'b0;
+  endtask
+
   // Run one lane program: a word after every rising edge, its clock held low while stopped. In scan shift the
   // lane runs on core_clk, and its word changes around the falling edge.
   task automatic run_lane(input int lane);
@@ -330,6 +374,7 @@ module rossland_esr_tb;
       end else begin
         set_lane_clock(lane, 1'b1);
       end
+      note_lane_edge(lane);
       skip = 0;
       ctrl = 4'hF;
       data = IDLE_DATA;
@@ -376,6 +421,10 @@ module rossland_esr_tb;
             end
           endcase
         end
+      end
+      if (ctrl == 4'h0 && data[31:30] == 2'b11) begin
+        probe_driven[lane] = data;
+        probe_driven_valid[lane] = 1'b1;
       end
       if (scan_mode) begin
         if (skip != 0) begin
@@ -582,6 +631,7 @@ module rossland_esr_tb;
     if (record[63:62] == 2'b10) begin
       stream_done[stream] = 1'b1;
       pipe_stream[pipe] = -1;
+      stream_events[stream] = int'(record[50:41]);
       late_sum += int'(record[40:31]);
       fault_sum += int'(record[30:21]);
       summary_events += longint'(record[50:41]);
@@ -649,6 +699,182 @@ module rossland_esr_tb;
       end
     end
   end
+
+  // SRAM writes
+
+  // A write goes to the bucket of the event's time[13:10], at the entry after the bucket's last one, and in the
+  // next cycle too when two events of one bucket left the router back to back. The bench can't see the head
+  // register, so a timed event is counted from the first core edge that samples its lane's write pointer, two
+  // edges before cycle 0 when the event finds the head register free and the round waits only for it.
+  task automatic check_write(input real at, input int zone, input logic [8:0] address, input logic [31:0] data);
+    int  key;
+    int  entry;
+    int  last;
+    real sample_edge;
+    int  captured;
+    writes_seen++;
+    if (zone < 0) begin
+      unnamed_writes++;
+      if (unnamed_writes == 1) begin
+        report_error("an SRAM write from an instance whose name gives no zone");
+      end
+      return;
+    end
+    key = int'(address[8:4]);
+    entry = int'(address[3:0]);
+    if (address[7:4] != data[13:10]) begin
+      report_error($sformatf("zone %0d: event %08h written to bucket %0d", zone, data, address[7:4]));
+    end
+
+    // Entries of one bucket
+    last = bucket_entry[zone][key];
+    if (entry != 0 && (last != entry - 1 || bucket_tag[zone][key] != data[29:24])) begin
+      report_error($sformatf("zone %0d half %0d bucket %0d: entry %0d written after entry %0d", zone, address[8],
+                             address[7:4], entry, last));
+    end
+    if (last_write_time[zone] > 0.0 && at - last_write_time[zone] < 1.01 * core_period
+        && last_write_address[zone][8:4] == address[8:4]) begin
+      if (entry == int'(last_write_address[zone][3:0]) + 1) begin
+        write_pairs++;
+        write_streak[zone]++;
+        longest_streak = write_streak[zone] > longest_streak ? write_streak[zone] : longest_streak;
+      end else begin
+        report_error($sformatf("zone %0d: back-to-back events of bucket %0d took entries %0d and %0d", zone,
+                               address[7:4], last_write_address[zone][3:0], entry));
+      end
+    end
+    if (at - last_write_time[zone] > 1.01 * core_period || last_write_address[zone][8:4] != address[8:4]) begin
+      write_streak[zone] = 0;
+    end
+    bucket_entry[zone][key] = entry;
+    bucket_tag[zone][key] = data[29:24];
+    last_write_time[zone] = at;
+    last_write_address[zone] = address;
+    stream_writes[zone * 64 + int'(data[29:24])]++;
+
+    // Timed events
+    if (data[31:30] == 2'b11) begin
+      if (!buffer_write_time.exists(data)) begin
+        report_error($sformatf("timed event %08h reached zone %0d, but no lane sent it", data, zone));
+        return;
+      end
+      sample_edge = ($floor((buffer_write_time[data] - 0.5 * core_period) / core_period + 1.0e-6) + 1.5)
+                    * core_period;
+      captured = int'($floor((at - sample_edge) / core_period + 0.5)) - 2;
+      buffer_write_time.delete(data);
+      probes_timed++;
+      latency_low = captured < latency_low ? captured : latency_low;
+      latency_high = captured > latency_high ? captured : latency_high;
+      if (captured > 5) begin
+        report_error($sformatf("timed event %08h captured by zone %0d's SRAM in cycle %0d, after cycle 5", data,
+                               zone, captured));
+      end
+    end
+  endtask
+
+  // Take the writes that the SRAM models reported at the last rising edge, once reset has acted
+  always @(negedge core_clk) begin
+    while (esr_bench::write_time.size() > 0) begin
+      if (port_judged) begin
+        check_write(esr_bench::write_time.pop_front(), esr_bench::write_zone.pop_front(),
+                    esr_bench::write_address.pop_front(), esr_bench::write_data.pop_front());
+      end else begin
+        void'(esr_bench::write_time.pop_front());
+        void'(esr_bench::write_zone.pop_front());
+        void'(esr_bench::write_address.pop_front());
+        void'(esr_bench::write_data.pop_front());
+      end
+    end
+  end
+
+  // Compare the SRAM writes of each checked stream with the events that the model files, and count the timed
+  // events and the longest run of back-to-back writes to one bucket that the case asks for
+  task automatic check_filing();
+    logic [63:0] header;
+    int          streams;
+    int          timed;
+    int          streak;
+    streams = 0;
+    timed = int'(case_memory[PROBES][15:0]);
+    streak = int'(case_memory[PROBES][31:16]);
+    if (writes_seen == 0) begin
+      report_error("no SRAM write was reported, so filing and latency went unchecked");
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      header = stream_word(stream, 0);
+      if ((header[63:60] == MODE_EXACT || header[63:60] == MODE_COUNTED) && !header[59]) begin
+        streams++;
+        if (stream_writes[stream] != int'(header[52:43])) begin
+          report_error($sformatf("zone %0d tag %0d: %0d SRAM writes for %0d events filed", stream / 64,
+                                 stream % 64, stream_writes[stream], header[52:43]));
+        end
+      end
+    end
+    $display("filing: %0d SRAM writes, %0d streams written exactly, %0d back-to-back writes to one bucket",
+             writes_seen, streams, write_pairs);
+    $display("filing: at most %0d back-to-back writes in a row to one bucket", longest_streak);
+    if (longest_streak < streak) begin
+      report_error($sformatf("at most %0d back-to-back writes in a row to one bucket, the case needs %0d",
+                             longest_streak, streak));
+    end
+    if (timed > 0) begin
+      $display("latency: %0d timed events captured by their SRAM in cycles %0d to %0d", probes_timed, latency_low,
+               latency_high);
+    end
+    if (probes_timed != timed) begin
+      report_error($sformatf("%0d timed events reached their SRAM, the case sends %0d", probes_timed, timed));
+    end
+  endtask
+
+  // Streams of one group must read the same number of events once each adds its offset. Where the case marks
+  // the groups as one sweep, they must not all agree, or the sweep missed its point.
+  task automatic check_groups();
+    logic [63:0] header;
+    int          value [0:255];
+    bit          seen [0:255];
+    int          group;
+    int          groups;
+    int          outcome;
+    bit          differ;
+    string       line;
+    groups = 0;
+    differ = 0;
+    line = "";
+    for (int index = 0; index < 256; index++) seen[index] = 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      header = stream_word(stream, 0);
+      group = int'(header[11:4]);
+      if (group == 0) begin
+        continue;
+      end
+      if (!stream_done[stream]) begin
+        report_error($sformatf("zone %0d tag %0d of group %0d sent no summary", stream / 64, stream % 64, group));
+        continue;
+      end
+      outcome = stream_events[stream] + int'(header[3:0]);
+      if (!seen[group]) begin
+        seen[group] = 1;
+        value[group] = outcome;
+        groups++;
+      end else if (value[group] != outcome) begin
+        report_error($sformatf("zone %0d tag %0d reads %0d events, %0d with its offset, against %0d in group %0d",
+                               stream / 64, stream % 64, stream_events[stream], outcome, value[group], group));
+      end
+    end
+    if (groups == 0) begin
+      return;
+    end
+    for (int index = 1; index < 256; index++) begin
+      if (seen[index]) begin
+        line = $sformatf("%s %0d", line, value[index]);
+        differ = differ || value[index] != value[1];
+      end
+    end
+    $display("groups: %0d, events read%s", groups, line);
+    if (case_memory[PROBES][32] && !differ) begin
+      report_error("every group of the sweep reads alike, so the sweep missed the point where the outcome turns");
+    end
+  endtask
 
   // Drive rec_ready a quarter period after each edge
   always @(posedge core_clk) begin
@@ -1007,11 +1233,33 @@ module rossland_esr_tb;
       stream_done[stream] = 0;
       stream_match[stream] = 2'b11;
       stream_score[stream] = 0;
+      stream_events[stream] = 0;
+      stream_writes[stream] = 0;
     end
     for (int shot = 0; shot < 1024; shot++) shot_match[shot] = 2'b11;
     for (int pipe = 0; pipe < 4; pipe++) begin
       pipe_stream[pipe] = -1;
       pipe_key[pipe] = -1;
+    end
+    writes_seen = 0;
+    write_pairs = 0;
+    longest_streak = 0;
+    unnamed_writes = 0;
+    probes_timed = 0;
+    latency_low = 99;
+    latency_high = -99;
+    for (int zone = 0; zone < 8; zone++) begin
+      last_write_time[zone] = 0.0;
+      write_streak[zone] = 0;
+      last_write_address[zone] = '0;
+      for (int key = 0; key < 32; key++) begin
+        bucket_entry[zone][key] = -1;
+        bucket_tag[zone][key] = '0;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      probe_driven_valid[lane] = 1'b0;
+      probe_sampled_valid[lane] = 1'b0;
     end
     for (int tag = 0; tag < 64; tag++) begin
       tag_summaries[tag] = 0;
@@ -1053,6 +1301,8 @@ module rossland_esr_tb;
       list_missing(1023);
       report_error("expected streams are missing at the end");
     end
+    check_filing();
+    check_groups();
     if (errors > 0) begin
       finish_fail("mismatches found");
     end

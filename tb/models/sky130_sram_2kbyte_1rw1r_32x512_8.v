@@ -68,4 +68,21 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
+`ifdef ESR_BENCH_PROBE
+  // Report each write that port 0 captures to the bench
+  // Only the bench defines ESR_BENCH_PROBE, so the other users of this model
+  // need no bench package.
+  integer zone;
+
+  initial begin
+    zone = esr_bench::zone_of($sformatf("%m"));
+  end
+
+  always @(posedge clk0) begin
+    if (!csb0 && !web0) begin
+      esr_bench::record_write(zone, addr0, din0, $realtime);
+    end
+  end
+`endif
+
 endmodule
