@@ -147,10 +147,10 @@ covers it. Where the coverage is still open, the table says so.
        and each pipe its own copy of the token, in the hierarchy of the unit
        it feeds, and the router's cycle 2 registers drive them across a
        whole cycle of wire.
-     - Setup at ss in ``func`` on the routed run (open until the next routed
-       run), bench run ``skew`` (an in-step full bucket, back to back), and
-       the floorplan check of regions. No bench run checks the six-cycle
-       latency itself (open).
+     - Setup at ss in ``func`` on the routed run, bench run ``skew`` (every
+       event captured by its SRAM in cycle 5, and an in-step full bucket back
+       to back taking consecutive entries), and the floorplan check of
+       regions
    * - DR13
      - Strips sized from cell area alone lack east-west tracks. The south
        strip comes to 17 to 24 um, or 25 to 35 met3 tracks, against a south
@@ -178,3 +178,15 @@ covers it. Where the coverage is still open, the table says so.
      - minor
      - Figure corrected.
      - The floorplan check
+   * - DR16
+     - A core reset is asserted again 225 or 250 ns after a first one, within
+       the synchronizer delay after its flush ends. The second flush ends on
+       the old ``lane_ack``, the lane clears its write pointer for the late
+       request after the core has read a word, and the core reads stale
+       words. The wrong word count excuses two lanes, whose events of the
+       next shot are lost.
+     - serious
+     - The core raises its flush request only once the old acknowledge is
+       seen low, and stops reading from the reset on.
+     - Bench run ``reset_core`` (core resets 125 to 300 ns apart); message
+       model

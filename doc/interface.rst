@@ -551,7 +551,7 @@ Resets
    * - Power-on: every reset together
      - 200 ns (four ``rx_clkk`` cycles) with every clock running
      - everything above, and the flush handshakes, whose acknowledge
-       registers have no reset, reach known values
+       registers and core request have no reset, reach known values
      -
 
 **Lane flush.** A lane reset or a core reset flushes every lane buffer that it

@@ -77,11 +77,18 @@ by a core reset. Each side has a request and an acknowledge level.
      - Follows the synchronized ``lane_req``. From the edge at which the
        synchronized ``lane_req`` is first seen, the read pointer is held at 0
        and the head word dropped.
+   * - ``core_due``
+     - core
+     - Set at once by the core reset, which stops the core's reads. Cleared at
+       an edge after the core reset has ended, once ``core_req`` is high and
+       the synchronized ``lane_req`` is low.
    * - ``core_req``
      - core
-     - Set at once by the core reset. Cleared at an edge after the core reset
-       has ended, once the lane's acknowledge is seen and the read pointer is
-       0.
+     - No reset. Set while ``core_due`` is high, once the synchronized
+       ``lane_ack`` of the previous flush is seen low. Held low while
+       ``core_due`` and the synchronized ``lane_req`` are high. Cleared once
+       ``core_due`` is low, the lane's acknowledge is seen and the read
+       pointer is 0.
    * - ``lane_ack``
      - lane
      - Follows the synchronized ``core_req``. From the edge at which the
@@ -90,12 +97,17 @@ by a core reset. Each side has a request and an acknowledge level.
 
 The lane writes only while ``lane_req``, ``lane_ack`` and the synchronized
 ``core_req`` and ``core_ack`` are all 0. The core reads only while
-``core_req``, ``core_ack`` and the synchronized ``lane_req`` and ``lane_ack``
-are all 0. A pointer is cleared only while the other side has stopped, and a
-request drops at least one clock after its own pointer is 0, so the other
-side's synchronized copy of that pointer is settled before it resumes. The
-minimum reset length only needs the reset synchronizer to see the reset; the
-handshake completes after the reset by itself.
+``core_due``, ``core_req``, ``core_ack`` and the synchronized ``lane_req``
+and ``lane_ack`` are all 0. A pointer is cleared only while the other side
+has stopped, and a request drops at least one clock after its own pointer is
+0, so the other side's synchronized copy of that pointer is settled before it
+resumes. The minimum reset length only needs the reset synchronizer to see the
+reset; the handshake completes after the reset by itself.
+
+The core request waits for the lane's old acknowledge to fall, so a core reset
+that returns soon after a flush makes a second full handshake. The lane's own
+flush holds a waiting core request low, and this gives ``core_req`` a known
+value at power-on, when every lane reset is asserted with the core reset.
 
 Rules found by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -114,15 +126,20 @@ The Murphi models (see the models document) settled these points.
 - The first token after a core reset hands no half to the pipes.
 - A pipe takes both streams' event and overflow counts no later than the
   token that abandons the shot, because that token clears its count copy.
-- A request is raised at once by its own reset. If the reset is asserted again
-  within the synchronizer delay after the previous flush ended, the side can
-  take the other side's old acknowledge. The message model showed this with
-  abstract pointers. In the RTL neither side has moved its pointer in that
-  window, because the stale acknowledge still blocks it, so both pointers are
-  still 0 and no word is lost, repeated or read stale; the second flush may
-  end before the other side has seen it. The stricter rule, a request raised
-  only once the previous acknowledge is seen low, is what the model checks,
-  and is not built.
+- A core request is raised only once the lane's acknowledge of the previous
+  flush is seen low. Without this rule a core reset asserted again within the
+  synchronizer delay after a flush ended took the old ``lane_ack``, which
+  bench run ``reset_core`` showed for resets 225 and 250 ns apart. The second
+  flush ended before the lane had seen it, and the lane wrote a word that the
+  core read. The lane then cleared its write pointer for the late request
+  while the core kept its read pointer at 1, so the core saw 31 words, read
+  stale entries, and excused two lanes, whose events of the next shot were
+  lost. The request now waits for the old acknowledge to fall.
+- The lane request is still set at once by the lane reset. The lane can take
+  the old core acknowledge in the same way, but in that window the lane has
+  written nothing and the core has read nothing, so both pointers stay 0
+  (bench run ``reset_lane``). The message model checks the stricter rule on
+  both sides.
 
 Data path
 ---------
@@ -146,10 +163,13 @@ buffer.
        registered.
    * - 2
      - ``esr_zone_router``
-     - Zone from the shot's zone map, bucket from time[13:10], registered.
+     - Zone from the shot's zone map, bucket from time[13:10], and the
+       write half, which flips with each token, registered. These registers
+       drive every slice and pipe across a whole cycle of wire.
    * - 3
-     - ``esr_zone_router``
-     - Broadcast register to all slices and pipes.
+     - ``esr_zone_slice`` (8), ``esr_readout`` (4)
+     - Input register of each slice (zone hit, word, token and write half)
+       and of each pipe (token, tag and write half), placed with its unit.
    * - 4
      - ``esr_zone_slice`` (8)
      - Bucket count read, increment and write-back; SRAM write port and notice
@@ -212,18 +232,19 @@ and ``g_pipe`` blocks).
    * - ``esr_zone_router``
      - 1
      - Zone lookup, shot zone map, configuration sets of both halves,
-       broadcast register, write half
+       write half; its stage-2 registers drive the broadcast
    * - ``esr_zone_slice``
      - 8
-     - Bucket counts of the write half, SRAM write registers, notices
+     - Broadcast input register, bucket counts of the write half, SRAM write
+       registers, notices
    * - ``esr_queue_ram``
      - 8
      - ``sky130_sram_2kbyte_1rw1r_32x512_8`` with port 0 writing and port 1
        reading, and the read-face register
    * - ``esr_readout``
      - 4
-     - Count copies, shot slots, bucket scan, SRAM reads, stream descriptor,
-       late drops
+     - Broadcast token input register, count copies, shot slots, bucket scan,
+       SRAM reads, stream descriptor, late drops
    * - ``esr_sorter``
      - 4
      - Eight-entry sorter with order-fault pass-through; entries stay in
@@ -333,12 +354,13 @@ status pulses ``code_error[3:0]``, ``align_drop[3:0]``, ``misalign[3:0]``,
 ``zone_map[95:0]``, ``s1[13:0]``, ``s2[13:0]``, ``tolerance[3:0]``,
 ``separation[9:0]``, ``threshold[47:0]``; outputs ``bc_valid``,
 ``bc_word[31:0]``, ``bc_zone[2:0]``, ``bc_tok``, ``bc_tag[5:0]``,
-``bc_half`` (the write half, already flipped in the token's cycle), and
-``cfg_set[1:0][89:0]``, the read-side set stored with each half as
-{threshold[47:0], separation, tolerance, s2, s1}. ``cfg_set[h]`` changes one
-cycle after the broadcast token that hands half h to the writer, so that a
-pipe that starts a stream of the half being given up in that cycle still
-copies the old set.
+``bc_half`` (the write half, already flipped in the token's cycle), straight
+from the stage-2 registers, and ``cfg_set[1:0][89:0]``, the read-side set
+stored with each half as {threshold[47:0], separation, tolerance, s2, s1}.
+Every slice and pipe registers the broadcast in its own input register
+(cycle 3). ``cfg_set[h]`` changes one cycle after those input registers take
+the token that hands half h to the writer, so that a pipe that starts a
+stream of the half being given up in that cycle still copies the old set.
 
 ``esr_zone_slice #(ZONE)``: ``clk``, ``rst_n``, the broadcast; outputs
 ``wr_en``, ``wr_addr[8:0]``, ``wr_data[31:0]`` (registered, to the RAM), and
@@ -359,8 +381,9 @@ after the one that loaded ``rd_en``.
 ``st_start`` (one cycle), ``st_zone[2:0]``, ``st_tag[5:0]``, ``st_s1``,
 ``st_s2``, ``st_tolerance``, ``st_separation``, ``st_threshold[5:0]``,
 ``st_events[9:0]``, ``st_late[9:0]``, ``st_overflow[11:0]``; status
-``late_valid``, ``late_count[9:0]``, ``shot_lost``. The pipe registers the
-broadcast token once more, so that it meets the slices' notices of the
+``late_valid``, ``late_count[9:0]``, ``shot_lost``. The pipe takes the
+broadcast token, tag and half into its input register (cycle 3) and
+registers the token once more, so that it meets the slices' notices of the
 shot's last events in order. It stops issuing reads of a half in the cycle in
 which it sees the token that hands the half to the writer, which is one cycle
 before the first write of the new shot can reach the SRAM. The descriptor holds
@@ -395,3 +418,77 @@ Memories and size
 The eight queue SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x
 416.5 um). The SRAM has a typical Liberty view only, so its arcs carry a 10%
 derate and any figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+The die is fixed at 3178.60 x 1988.32 um (6,320,074 um2), sized at RTL freeze
+so that the synthesized cells with their scan flops and the eight SRAMs fill
+46% of the core. The core is 3158.36 x 1966.56 um. Both SRAM rows end 40 um
+short of the east core edge with 60 um between macros, which leaves a west
+margin of 206 um. Row 1 holds zones 0 to 3, flipped so that the write port
+faces north, and row 2 holds zones 4 to 7 upright, with the read port facing
+north into the read channel.
+
+Each strip between the rows is as high as the larger of two figures: its
+units' cell area at 50% local density, and its east-west track demand at 50%
+of met3 (0.68 um pitch, so 0.74 usable tracks per um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Cell area
+     - At 50% density
+     - Track demand
+     - Height
+   * - North
+     - 145,000 um2
+     - 97 um
+     - 109 tracks at the cut between lane 1 and the router: 148 um
+     - 150 um
+   * - South
+     - 26,000 um2
+     - 17 um
+     - 38-bit broadcast along the strip: 52 um
+     - 60 um
+   * - Read channel
+     - 365,000 um2
+     - 245 um
+     - SRAM read ports of both rows
+     - the rest, 915 um
+
+Every unit is held to a region of its own by the placer, in
+``flow/regions.tcl``. The regions are inclusive, so that the clock, repair and
+port buffers, which belong to no unit, are placed beside the cells that they
+drive. The floorplan check in CI fails when a unit's cell is not held to its
+region or lies outside it once placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Outline
+     - Units
+   * - North
+     - North strip east of the west margin
+     - Lanes 0 to 3 under their pins, deskew, router, slices of zones 0 to 3
+   * - South
+     - South strip east of the west margin
+     - Slices of zones 4 to 7 at their SRAMs' write faces
+   * - Pipe p
+     - Read channel between SRAM p and SRAM p + 4, to the middle of each gap
+     - Readout, sorter and correlator p, and the read-face registers of zones
+       p and p + 4
+   * - Record
+     - East 150 um of the read channel, beside the record pins
+     - Record unit and its reset synchronizer
+   * - Ring
+     - West margin at the read channel's height, beside the ring pins
+     - Ring unit with the core's configuration copy and status counters, and
+       the ring, configuration and status reset synchronizers
+
+The core clock enters at the southwest corner with the test pins. The ring
+pins are on the west edge and the record pins on the east edge, both at the
+read channel's height, and each lane's pins are on the north edge above its
+SRAM column.

@@ -58,6 +58,7 @@ module esr_lane (
   logic [4:0]        read_gray;
   logic [4:0]        core_level;
   logic [4:0]        core_held;
+  logic              core_due;
   logic              core_req;
   logic              core_ack;
   logic              lane_req_core;
@@ -183,7 +184,7 @@ module esr_lane (
   );
 
   // Decide the read
-  assign read_allowed = !(core_req || core_ack || lane_req_core || lane_ack_core);
+  assign read_allowed = !(core_due || core_req || core_ack || lane_req_core || lane_ack_core);
   assign load = read_allowed && write_gray_core != read_gray && (!head_valid || pop);
   assign read_clear = lane_req_core || (core_req && lane_ack_core);
 
@@ -203,11 +204,26 @@ module esr_lane (
     core_ack <= lane_req_core;
   end
 
-  // Drop the core request one edge after the pointer is clear
+  // Hold a core flush due from the reset until its request is raised
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      core_due <= 1'b1;
+    end else if (core_req && !lane_req_core) begin
+      core_due <= 1'b0;
+    end
+  end
+
+  // Raise the core request only once the lane's acknowledge of the last
+  // flush is seen low, because a reset inside that window would otherwise
+  // end its flush on the old acknowledge. The request has no reset, so it is
+  // also held low while the lane flushes, which gives it a known value at
+  // power-on.
+  always_ff @(posedge core_clk) begin
+    if (core_due && lane_req_core) begin
+      core_req <= 1'b0;
+    end else if (core_due && !lane_ack_core) begin
       core_req <= 1'b1;
-    end else if (lane_ack_core && read_bin == 5'd0) begin
+    end else if (!core_due && lane_ack_core && read_bin == 5'd0) begin
       core_req <= 1'b0;
     end
   end
