@@ -458,11 +458,11 @@ of met3 (0.68 um pitch, so 0.74 usable tracks per um).
      - SRAM read ports of both rows
      - the rest, 915 um
 
-Every unit is held to a region of its own by the placer, in
-``flow/regions.tcl``. The regions are inclusive, so that the clock, repair and
-port buffers, which belong to no unit, are placed beside the cells that they
-drive. The floorplan check in CI fails when a unit's cell is not held to its
-region or lies outside it once placed.
+Every unit is held to a region of its own by the global placer. The clock,
+repair and port buffers belong to no unit and are placed beside the cells
+that they drive. Legalization may push a cell at a region's edge a few rows
+over it. The floorplan check in CI fails when a unit's cell is not held to
+its region, or lies more than 10 um outside it once placed.
 
 .. list-table::
    :header-rows: 1
