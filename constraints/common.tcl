@@ -20,35 +20,45 @@ set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
+# In scan shift every domain runs on core_clk, so each exception below lies
+# inside one clock. A path that ends at a functional D pin is never captured
+# there, because every scan flop takes SCD while scan_en is 1. The scan shift
+# simulation asserts this at every scan flop (make check-scan).
+
 # Lane crossings
 foreach lane {0 1 2 3} {
     set unit "g_lane\[$lane\].u_lane"
 
     set pins [get_pins $unit/u_write_pointer_sync/stage1*/D]
+    # In scan shift these D pins are never captured (make check-scan)
     # Bound the Gray write pointer into the core, so that its bits stay close
     set_max_delay 10 -ignore_clock_latency -to $pins
     # Drop its hold check, as the pointer is sampled asynchronously
     set_false_path -hold -to $pins
 
     set pins [get_pins $unit/u_read_pointer_sync/stage1*/D]
+    # In scan shift these D pins are never captured (make check-scan)
     # Bound the Gray read pointer into the lane, so that its bits stay close
     set_max_delay 10 -ignore_clock_latency -to $pins
     # Drop its hold check, as the pointer is sampled asynchronously
     set_false_path -hold -to $pins
 
     set pins [get_pins "$unit/u_lane_req_sync/stage1*/D $unit/u_lane_ack_sync/stage1*/D"]
+    # In scan shift these D pins are never captured (make check-scan)
     # Bound the lane's flush request and acknowledge into the core
     set_max_delay 10 -ignore_clock_latency -to $pins
     # Drop their hold check, as these levels are sampled asynchronously
     set_false_path -hold -to $pins
 
     set pins [get_pins "$unit/u_core_req_sync/stage1*/D $unit/u_core_ack_sync/stage1*/D"]
+    # In scan shift these D pins are never captured (make check-scan)
     # Bound the core's flush request and acknowledge into the lane
     set_max_delay 10 -ignore_clock_latency -to $pins
     # Drop their hold check, as these levels are sampled asynchronously
     set_false_path -hold -to $pins
 
     set pins [get_pins $unit/u_overflow_sync/stage1*/D]
+    # In scan shift these D pins are never captured (make check-scan)
     # Bound the overflow toggle into the core
     set_max_delay 10 -ignore_clock_latency -to $pins
     # Drop its hold check, as the toggle is sampled asynchronously
@@ -56,6 +66,8 @@ foreach lane {0 1 2 3} {
 
     set words [get_cells $unit/g_entry*stored*]
     set head [get_cells $unit/head_word\[*]
+    # The words and the head lie on chains of different domains, so in scan
+    # shift these paths reach D pins only and are never captured
     # Bound the buffer words into the head register. The write pointer
     # reaches the core two core cycles after the word, which is settled then.
     set_max_delay 10 -ignore_clock_latency -from $words -to $head
@@ -63,21 +75,27 @@ foreach lane {0 1 2 3} {
     set_false_path -hold -from $words -to $head
 }
 
-# The idle level is static data from the configuration copy into every lane
+# The idle level is static data from the configuration copy into every lane.
+# The exceptions end at the lanes' cells, so that the scan chain links out of
+# these flops, which stay in the core, keep their checks in scan shift.
 set idle_level [get_cells {u_ring/copy[190]* u_ring/copy[191]* u_ring/copy[192]* u_ring/copy[193]* u_ring/copy[194]*}]
+set lane_cells [get_cells {g_lane[*].u_lane/*}]
+# In scan shift these paths end at functional D pins, never captured (make check-scan)
 # Bound the idle level into the lanes, where it changes only on a ring update
-set_max_delay 10 -ignore_clock_latency -from $idle_level
+set_max_delay 10 -ignore_clock_latency -from $idle_level -to $lane_cells
 # Drop its hold check, as the lanes sample it asynchronously
-set_false_path -hold -from $idle_level
+set_false_path -hold -from $idle_level -to $lane_cells
 
 # Ring crossings
 set pins [get_pins "u_ring/u_cfg_req_sync/stage1*/D u_ring/u_stat_req_sync/stage1*/D"]
+# In scan shift these D pins are never captured (make check-scan)
 # Bound the configuration and status request toggles into the core
 set_max_delay 10 -ignore_clock_latency -to $pins
 # Drop their hold check, as the toggles are sampled asynchronously
 set_false_path -hold -to $pins
 
 set pins [get_pins "u_ring/u_cfg_ack_sync/stage1*/D u_ring/u_stat_ack_sync/stage1*/D"]
+# In scan shift these D pins are never captured (make check-scan)
 # Bound the configuration and status acknowledge toggles into the ring
 set_max_delay 10 -ignore_clock_latency -to $pins
 # Drop their hold check, as the toggles are sampled asynchronously
@@ -85,6 +103,8 @@ set_false_path -hold -to $pins
 
 set source [get_cells u_ring/ring_cfg*]
 set copy [get_cells u_ring/copy*]
+# The register and the copy lie on chains of different domains, so in scan
+# shift these paths reach D pins only and are never captured
 # Bound the ring configuration register into the core copy, which loads it
 # only after the synchronized request toggle has changed
 set_max_delay 10 -ignore_clock_latency -from $source -to $copy
@@ -93,6 +113,8 @@ set_false_path -hold -from $source -to $copy
 
 set source [get_cells u_ring/snapshot*]
 set shadow [get_cells u_ring/shadow*]
+# The snapshot and the shadow lie on chains of different domains, so in scan
+# shift these paths reach D pins only and are never captured
 # Bound the status snapshot into the ring shadow, which loads it only after
 # the synchronized acknowledge toggle has changed
 set_max_delay 10 -ignore_clock_latency -from $source -to $shadow

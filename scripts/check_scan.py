@@ -13,6 +13,8 @@ DOMAINS = ["rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "ring_clk"] + ["core_clk"
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv)_\d+$")
+SCAN_CELL = re.compile(r"^sky130_fd_sc_hd__(sdfxtp|sdfrtp|sdfstp)_\d+$")
+SCAN_CELL_PINS = {"sdfxtp": [], "sdfrtp": ["RESET_B"], "sdfstp": ["SET_B"]}
 
 WRITE_NETLIST = """
 read_db $::env(CHECK_DATABASE)
@@ -26,15 +28,24 @@ parser.add_argument("--database", default="build/rossland_esr/final.odb")
 parser.add_argument("--netlist", help="a netlist to check in place of the database's")
 parser.add_argument("--fixture", choices=["good", "bad"],
                     help="check a small netlist and chain report made here, sound or with two faults")
+parser.add_argument("--fault", choices=["low", "high"],
+                    help="simulate a copy of the netlist with the SCE pin of one scan flop tied low or high")
+parser.add_argument("--folder", help="scratch folder, emptied first (default: build/checks/scan)")
 arguments = parser.parse_args()
 
 check = checklib.Check("scan")
 check.need_tool("iverilog")
 check.need_tool("vvp")
-folder = SCRATCH / "scan"
+folder = checklib.project_path(arguments.folder) if arguments.folder else SCRATCH / "scan"
+marker = folder / ".scan_check"
+
+# Empty a given folder only if this check made it
 if folder.exists():
+    if arguments.folder and any(folder.iterdir()) and not marker.is_file():
+        check.stop(f"{show(folder)} holds other files, so it is not used as the scratch folder")
     shutil.rmtree(folder)
 folder.mkdir(parents=True)
+marker.touch()
 
 
 def name_of(text):
@@ -217,6 +228,47 @@ def trace(chain, cells, loads, net_of):
         where = target
 
 
+# Write a copy of the netlist with one flop's SCE tied to a constant
+def tie_scan_enable(path, flop, level):
+    text = path.read_text(errors="replace")
+    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", text, re.M | re.S):
+        if name_of(found.group(2)) != flop:
+            continue
+        pins, count = re.subn(r"\.SCE\s*\(\s*[^()]*?\s*\)", f".SCE(1'b{level})", found.group(3))
+        if count != 1:
+            check.stop(f"{flop} has {count} SCE connections in {show(path)}")
+        copy = folder / f"sce_tied_{level}.v"
+        copy.write_text(text[:found.start(3)] + pins + text[found.end(3):])
+        return copy
+    check.stop(f"{flop} is not found in {show(path)}")
+
+
+# Copy the cell models with a capture check inside every scan flop. Icarus
+# has no bind, so each scan cell type used is renamed and wrapped instead.
+def watch_scan_cells(kinds, library):
+    text = library.read_text(errors="replace")
+    wrappers = ["// Watched scan cells", ""]
+    for kind in sorted(kinds):
+        family = SCAN_CELL.match(kind)
+        if not family:
+            check.stop(f"scan cell type {kind} has no capture check")
+        text, count = re.subn(rf"^module {kind} \(", f"module {kind}_model (", text, flags=re.M)
+        if count == 0:
+            check.stop(f"{show(library)} has no module {kind}")
+        pins = ["Q", "CLK", "D", "SCD", "SCE"] + SCAN_CELL_PINS[family.group(1)]
+        wrappers += [f"module {kind} ({', '.join(pins)});",
+                     "  output Q;",
+                     f"  input {', '.join(pins[1:])};",
+                     f"  {kind}_model model ({', '.join(f'.{pin}({pin})' for pin in pins)});",
+                     "  scan_capture_check watch (.CLK(CLK), .SCD(SCD), .SCE(SCE), .Q(Q));",
+                     "endmodule", ""]
+    models = folder / library.name
+    models.write_text(text)
+    watched = folder / "watched_cells.v"
+    watched.write_text("\n".join(wrappers))
+    return [models, watched]
+
+
 # Find the inputs
 if arguments.fixture:
     check.step(f"write a {arguments.fixture} fixture")
@@ -245,6 +297,7 @@ scan_flops = {instance for instance, (_, pins) in cells.items() if "SCD" in pins
 check.say(f"{len(cells)} cells, {len(scan_flops)} scan flops")
 
 # Compare the traced chains with the report
+traced = []
 lengths = []
 invert = 0
 chained = set()
@@ -253,6 +306,7 @@ for chain in range(CHAINS):
     domain, length, first, last = stated[chain]
     flops, parity, broken = trace(chain, cells, loads, net_of)
     chained.update(flops)
+    traced.append(flops)
     lengths.append(len(flops))
     invert |= parity << chain
     if domain != DOMAINS[chain]:
@@ -273,6 +327,14 @@ if left_out:
 if broken_chains:
     check.stop(f"{broken_chains} chains could not be traced, so nothing is simulated")
 
+# Tie one SCE in a copy, the middle flop of the first core chain
+if arguments.fault:
+    chain = DOMAINS.index("core_clk")
+    flop = traced[chain][len(traced[chain]) // 2]
+    check.step(f"tie SCE of {flop} {arguments.fault}")
+    netlist = tie_scan_enable(netlist, flop, 0 if arguments.fault == "low" else 1)
+    check.note(f"SCE of {flop} tied {arguments.fault} in {show(netlist)}")
+
 # Shift through the netlist in Icarus
 check.step("build the shift simulation in Icarus")
 bench = check.need_file(checklib.ROOT / "scripts/scan_tb.sv", "testbench")
@@ -281,7 +343,10 @@ try:
     checklib.write_port_shim(netlist, shim)
 except ValueError as error:
     check.stop(str(error))
-models = [check.need_file(path, "cell model") for path in checklib.cell_models()]
+primitives, library = [check.need_file(path, "cell model") for path in checklib.cell_models()]
+kinds = {cells[flop][0] for flop in scan_flops}
+check.say(f"capture check on {len(scan_flops)} scan flops of {len(kinds)} types: {', '.join(sorted(kinds))}")
+models = [primitives, *watch_scan_cells(kinds, library)]
 sram = check.need_file(checklib.SRAM_MODEL, "SRAM model")
 image = folder / "scan.vvp"
 output = check.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-s", "scan_tb", "-o", str(image),
@@ -296,6 +361,11 @@ plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)] 
 output = check.run(["vvp", "-n", str(image), *plusargs], folder / "shift.log", timeout=3600,
                    show_lines=r"^scan:|^SCAN")
 verdicts = [line for line in output.splitlines() if line.startswith("SCAN ")]
+watched = re.findall(r"^scan: (\d+) scan flops watched", output, re.M)
+if len(watched) != 1:
+    check.fail("the simulation did not report how many scan flops it watched")
+elif int(watched[0]) != len(scan_flops):
+    check.fail(f"the simulation watched {watched[0]} scan flops, the netlist holds {len(scan_flops)}")
 if len(verdicts) != 1:
     check.fail(f"the simulation ended without a verdict; see {show(folder / 'shift.log')}")
 elif not verdicts[0].startswith("SCAN PASS"):

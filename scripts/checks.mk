@@ -14,11 +14,15 @@ GRAY_DB ?=
 GRAY_FAULT ?=
 
 # Scan chains of the final database, or of SCAN_NETLIST; SCAN_FIXTURE=good
-# or bad checks a small netlist made at run time instead
+# or bad checks a small netlist made at run time instead. SCAN_FAULT=low or
+# high ties one scan flop's SCE in a copy, and SCAN_FOLDER replaces
+# build/checks/scan as the scratch folder.
 SCAN_CHAINS ?= $(CHECK_BUILD)/reports/scan_chains.rpt
 SCAN_DB ?= $(CHECK_BUILD)/final.odb
 SCAN_NETLIST ?=
 SCAN_FIXTURE ?=
+SCAN_FAULT ?=
+SCAN_FOLDER ?=
 
 # Four-state reset check; XSTATE_PATCH checks a patched copy of the RTL alone
 XSTATE_NETLIST ?= $(CHECK_SYNTH)
@@ -41,7 +45,8 @@ check-gray:
 
 check-scan:
 	$(CHECK_PYTHON) scripts/check_scan.py --chains $(SCAN_CHAINS) --database $(SCAN_DB) \
-		$(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) $(if $(SCAN_FIXTURE),--fixture $(SCAN_FIXTURE))
+		$(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) $(if $(SCAN_FIXTURE),--fixture $(SCAN_FIXTURE)) \
+		$(if $(SCAN_FAULT),--fault $(SCAN_FAULT)) $(if $(SCAN_FOLDER),--folder $(SCAN_FOLDER))
 
 check-xstate:
 	$(CHECK_PYTHON) scripts/check_xstate.py --netlist $(XSTATE_NETLIST) $(if $(XSTATE_PATCH),--patch $(XSTATE_PATCH))

@@ -9,6 +9,7 @@ module scan_tb;
   localparam int COMPARED = 100;
 
   logic        core_clk = 1'b1;
+  logic        scan_en = 1'b0;
   logic [11:0] scan_in = '0;
   logic [11:0] scan_out;
   logic [11:0] invert = '0;
@@ -21,6 +22,16 @@ module scan_tb;
   int          longest = 0;
   int          edges = 0;
   bit          ready = 1'b0;
+
+  // Capture check totals, kept by every scan_capture_check
+  int          watched = 0;
+  int          enable_faults = 0;
+  int          capture_faults = 0;
+  int          idle_flops = 0;
+  int          steady_flops = 0;
+  longint      checked_edges = 0;
+  event        enable_low;
+  event        run_done;
 
   // Shift at 20 MHz, every domain on core_clk through its test mux
   always #25.0 core_clk = !core_clk;
@@ -55,7 +66,7 @@ module scan_tb;
     .ring_update  (1'b0),
     .ring_out     (),
     .test_mode    (1'b1),
-    .scan_en      (1'b1),
+    .scan_en      (scan_en),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
@@ -80,6 +91,14 @@ module scan_tb;
       $display("SCAN FAIL the longest chain, %0d flops, exceeds the bench's %0d cycles", longest, MAX_CYCLES);
       $finish;
     end
+
+    // Check that every SCE follows scan_en low, then raise it for the run
+    #5;
+    -> enable_low;
+    #1;
+    $display("scan: %0d scan flops watched, %0d with SCE not low while scan_en is low", watched, enable_faults);
+    scan_en = 1'b1;
+
     $display("scan: shifting %0d cycles, longest chain %0d flops", cycles, longest);
     ready = 1'b1;
   end
@@ -122,9 +141,13 @@ module scan_tb;
     end
   end
 
-  // Print each chain's result and the verdict
+  // Print each chain's result, the capture totals and the verdict
   task automatic finish_run();
     int failed = 0;
+    string faults = "";
+
+    -> run_done;
+    #1;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("scan: chain %0d, %0d flops, %0d bits compared, %0d wrong", chain, length[chain],
                compared[chain], mismatches[chain]);
@@ -132,12 +155,98 @@ module scan_tb;
         failed++;
       end
     end
-    if (failed == 0) begin
-      $display("SCAN PASS %0d chains shifted", CHAINS);
+    $display("scan: capture checked on %0d edges of %0d scan flops, %0d faults", checked_edges, watched,
+             capture_faults);
+    $display("scan: %0d scan flops without an edge, %0d without a new bit", idle_flops, steady_flops);
+
+    if (failed != 0) faults = {faults, $sformatf(", %0d of %0d chains", failed, CHAINS)};
+    if (watched == 0) faults = {faults, ", no scan flop watched"};
+    if (enable_faults != 0) faults = {faults, $sformatf(", %0d SCE pins not low with scan_en low", enable_faults)};
+    if (capture_faults != 0) faults = {faults, $sformatf(", %0d edges without a scan capture", capture_faults)};
+    if (idle_flops != 0) faults = {faults, $sformatf(", %0d scan flops without an edge", idle_flops)};
+    if (steady_flops != 0) faults = {faults, $sformatf(", %0d scan flops without a new bit", steady_flops)};
+    if (faults == "") begin
+      $display("SCAN PASS %0d chains shifted, %0d scan flops took SCD on every edge", CHAINS, watched);
     end else begin
-      $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
+      $display("SCAN FAIL %s", faults.substr(2, faults.len() - 1));
     end
     $finish;
   endtask
+
+endmodule
+
+
+// Scan capture check
+
+module scan_capture_check (
+  input logic CLK,
+  input logic SCD,
+  input logic SCE,
+  input logic Q
+);
+
+  localparam real SETTLE = 5.0;
+  localparam int  SHOWN = 5;
+
+  logic data_before = 1'bx;
+  logic enable_before = 1'bx;
+  logic state_before = 1'bx;
+  int   edges = 0;
+  int   new_bits = 0;
+
+  initial scan_tb.watched = scan_tb.watched + 1;
+
+  // Check SCE with scan_en low
+  always @(scan_tb.enable_low) begin
+    if (SCE !== 1'b0) begin
+      scan_tb.enable_faults = scan_tb.enable_faults + 1;
+      if (scan_tb.enable_faults <= SHOWN) begin
+        $display("scan: %m: SCE is %b while scan_en is low", SCE);
+      end
+    end
+  end
+
+  // Sample SCD, SCE and Q in the low phase. The cell models have no delay,
+  // so Q and the next flop's SCD move in the very time step of the rising
+  // edge, and a sample taken at the edge itself would race them.
+  always @(negedge CLK) begin
+    #(SETTLE);
+    data_before = SCD;
+    enable_before = SCE;
+    state_before = Q;
+  end
+
+  // Compare Q with SCD once the edge has settled
+  always @(posedge CLK) begin
+    if (scan_tb.scan_en === 1'b1) begin
+      #(SETTLE);
+      edges++;
+      scan_tb.checked_edges = scan_tb.checked_edges + 1;
+      if (CLK !== 1'b1 || enable_before !== 1'b1 || Q !== data_before) begin
+        scan_tb.capture_faults = scan_tb.capture_faults + 1;
+        if (scan_tb.capture_faults <= SHOWN) begin
+          $display("scan: %m at %0t: SCE %b and SCD %b before the edge, CLK %b and Q %b after", $time,
+                   enable_before, data_before, CLK, Q);
+        end
+      end else if ((data_before === 1'b0 || data_before === 1'b1) && data_before !== state_before) begin
+        new_bits++;
+      end
+    end
+  end
+
+  // Count flops that never shifted a new bit
+  always @(scan_tb.run_done) begin
+    if (edges == 0) begin
+      scan_tb.idle_flops = scan_tb.idle_flops + 1;
+      if (scan_tb.idle_flops <= SHOWN) begin
+        $display("scan: %m: no clock edge while scan_en was high");
+      end
+    end else if (new_bits == 0) begin
+      scan_tb.steady_flops = scan_tb.steady_flops + 1;
+      if (scan_tb.steady_flops <= SHOWN) begin
+        $display("scan: %m: never took a new bit in %0d edges", edges);
+      end
+    end
+  end
 
 endmodule
