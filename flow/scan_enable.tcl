@@ -114,8 +114,11 @@ while {[llength $inputs] > 1} {
 }
 [lindex $inputs 0] connect $port_net
 
-# Hold the tree below its root from repair, in this stage and every later
-# one. The root stays free, so that repair can buffer the pin's net to it.
+# Join the new buffers to the supplies, then hold the tree below its root
+# from repair, in this stage and every later one; nothing connects to a
+# held cell. The root stays free, so that repair can buffer the pin's net
+# to it.
+global_connect
 set root [[lindex $inputs 0] getInst]
 foreach inst $enable_cells {
     [[$inst findITerm X] getNet] setDoNotTouch 1
