@@ -167,7 +167,7 @@ if {[dict size $nets]} {
     set count [check_antennas -report_file $reports/eco_${mode}_antennas.rpt]
     puts "Antenna violations after the ECO: $count"
     for {set round 1} {$count > 0 && $round <= 2} {incr round} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        protect_gates
         global_connect
         use_threads 8
         detailed_route -output_drc $reports/eco_${mode}_antenna_${round}_drc.rpt -droute_end_iter 64 -verbose 1

@@ -66,7 +66,7 @@ puts "Antenna violations after routing: $violations"
 set round 0
 while {$violations > 0 && $round < 3} {
     incr round
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    protect_gates
     global_connect
     route route_antenna_$round
     set violations [antenna_nets]

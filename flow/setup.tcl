@@ -92,3 +92,20 @@ proc legalize {} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
 }
+
+# Repair antennas with diodes. A diode cannot join a net held from repair,
+# such as the scan enable tree's, so those nets are released for the repair
+# alone.
+proc protect_gates {} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}

@@ -100,9 +100,19 @@ Other findings
 - The first global route left 150 overflows on met3 and met4 at the SRAMs'
   write faces, with 5% of those layers held back. With their whole capacity
   the route has none.
-- Layer jumps alone inserted no jumper on the 823 nets over the antenna rule
-  at global route (GRT-0302: 0 jumpers for 0 nets), so diodes stay at that
-  stage.
+- At global route, layer jumps mended about 500 of the 1,323 nets over the
+  antenna rule and left 823, on which further rounds placed no jumper:
+
+  .. code-block:: text
+
+     [INFO GRT-0012] Found 1323 antenna violations.
+     [INFO GRT-0302] Inserted 608 jumpers for 549 nets.
+     [INFO GRT-0012] Found 824 antenna violations.
+
+  Diodes therefore stay at that stage, after the jumps, with rounds after
+  detailed routing for what is left. The first diode round then stopped on
+  the held scan enable tree (ODB-0373, a diode can't join a held net), so
+  antenna repair now releases held nets for its own duration.
 - CI from a clean clone passed in 26 minutes (run c05), placement's repair
   taking most of it.
 
