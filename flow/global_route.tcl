@@ -104,11 +104,11 @@ global_route -end_incremental
 check_placement -verbose
 
 # Protect the gates, the SRAM inputs included, by layer jumps first and
-# diodes where a jump does not serve. Layer jumps alone placed none on the
-# 823 nets that broke the rule here (run r12), so the diodes stay at this
-# stage, and the rounds after detailed routing take what is left.
+# diodes where a jump does not serve. Layer jumps mended about 500 of 1,323
+# nets here and then none of the 823 left (run r12), so the diodes stay at
+# this stage, and the rounds after detailed routing take what is left.
 step "antennas"
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+protect_gates
 check_placement -verbose
 global_connect
 
