@@ -90,6 +90,25 @@ farthest tap 0.055 ns off on global routes (r10: 3.592 ns, 0.720 ns). The
 3.8 ns limit: the north strip's taps are 1,000 to 1,260 um of feed wire from
 their stations.
 
+After the global-route stage (SRAM buffering, repair and antenna diodes),
+the tree reads much later at ss on the global routes:
+
+.. code-block:: text
+
+   Clock core_clk (ss_100C_1v60)
+     3.129         network latency u_router/next_set[35]$_DFFE_PP_/CLK
+             4.641 network latency g_zone[1].u_slice/count[29]$_DFFE_PN0P_/CLK
+
+The latest tap is ``core_clk_tap_1_north_2`` at 4.625 ns mean leaf arrival,
+with its buffer and cluster cell trimmed to ``clkbuf_8`` and ``clkinv_4`` by
+the balancing, and the SRAM pins' chains sit at 4.0 to 4.27 ns with their
+leaves at the slowest delay cell. Balancing up to the latest tap puts the
+whole tree near 4 ns, over the 3.8 ns limit, so the tree needs less
+insertion before it needs more balance: the north strip's taps hang 1,000 to
+1,260 um of feed wire from stations in the middle of the read channel. A
+trunk of its own for the north strip, and tap cells that are not trimmed on
+that trunk, are the next step; this run does not try them.
+
 Other findings
 --------------
 

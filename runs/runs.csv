@@ -13,3 +13,6 @@ r08c-eco-trial,a1e5765+eco trial,eco,-0.122,-0.35,0.039,0,,,0.039,2.942,-0.855,-
 c03-ci-clean-clone,a1e5765,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, 4 threads: all PASS in 19.5 min"
 c04-ci-clean-clone,0c87ad9,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, 4 threads, after -nofsm: all PASS in 21 min"
 r10-final-pass,71ddce0,gds,-0.184,-1.569,0.040,0,0,744817,0.040,3.220,0.197,0.040,3.396,1.015,1.283,0.364,"whole sign-off: FAIL, 25 passed, failed antenna (1 net), slack (setup only), clocks (port skew), electrical, record; drc, lvs, routing, rtl, equiv, gatesim 24/24, ir 0.05%, power 141.7 mW pass; core skew and ring skew over (make check-clocks); Gray buses pass (0.759 ns spread, 4.577 ns delay worst)"
+c05-ci-clean-clone,9f2b388,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, 4 threads, units in regions: all PASS in 26 min (placement repair 12 min)"
+r12-regions,1453b00,global_route,-0.05,-0.05,0.01,0,,,,,,,4.641,1.512,2.040,0.801,"units held to regions (47,803 cells, none beyond 10 um); first global route 150 overflows on met3/met4, none with their whole capacity; core tree 3.129 to 4.641 ns at ss on global routes (over 3.8 and 0.7); ring taps 2.149 ns, 0.055 ns apart; detailed route and later not reached in the session"
+r13-extraction-correlation,f323432,gds,-0.182,-1.537,0.041,,,,,,,,,,,,"r10 final database timed with the kit's max/min RC rules: within 2 ps of sign-off's setup (-0.184) and 1 ps of its hold; the pattern rules read +0.112 ns"

@@ -24,9 +24,9 @@ signed off): 25 passed; failed: antenna, slack, clocks, electrical, record`.
 Since then the units are held to their regions, two RTL changes went in
 (design review rows DR12 and DR16), and the clock, scan enable, antenna and
 ECO stages changed (run r12). Run r12 reached global routing with no overflow
-in this session; its detailed route, ECO, GDS and sign-off run are still to
-be made, so the routed figures below are those of run r10, on the earlier RTL
-and flow. Each miss stands with its figure in `signoff/pending`.
+in this session, and its clock tree there is over its limits; its detailed
+route, ECO, GDS and sign-off run are still to be made, so the routed figures
+below are those of run r10, on the earlier RTL and flow. Each miss stands with its figure in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -37,7 +37,7 @@ and flow. Each miss stands with its figure in `signoff/pending`.
 | Gray pointer buses, spread and delay at ss and ff (first required result) | 2.0 ns, 10 ns | 16 of 16 pass; worst spread 0.759 ns, worst delay 4.577 ns (`runs/gray_buses.txt`) | `make check-gray`, r10 |
 | Setup at ss_100C_1v60, `func` | 0 | -0.184 ns, 17 of 25,892 endpoints: the router's broadcast word into zone 7's slice, moved since into each slice (DR12) | sign-off `slack`, r10 |
 | Setup, `scan_shift`; hold, every mode and corner | 0 | met (worst hold +0.040 ns, func and scan_shift at ff) | sign-off `slack`, r10 |
-| `core_clk` insertion and skew | 3.8 ns, 0.7 ns | 3.396 ns, skew **1.015 ns** at ss (miss); 1.283 ns, 0.364 ns at ff (`runs/clock_trees.txt`). Run r12 on global routes: taps at 3.869 ns, the farthest 0.400 ns off | `make check-clocks`, r10; r12 |
+| `core_clk` insertion and skew | 3.8 ns, 0.7 ns | 3.396 ns, skew **1.015 ns** at ss (miss); 1.283 ns, 0.364 ns at ff (`runs/clock_trees.txt`). Run r12 on global routes: **3.129 to 4.641 ns** at ss, 1.239 to 2.040 ns at ff (misses) | `make check-clocks`, r10; global-route stage, r12 |
 | Lane and ring clocks insertion and skew | 3.0 ns, 0.5 ns | lanes 2.016 to 2.299 ns, skew 0.185 to 0.222 ns (pass); ring **3.751 ns**, skew **0.905 ns** at ss (misses). Run r12 on global routes: ring taps at 2.149 ns, the farthest 0.055 ns off | `make check-clocks`, r10; r12 |
 | Port budgets: registers on port paths within 0.5 ns (`func`) and 1.5 ns (`scan_shift`) of the mean | 0.5 ns, 1.5 ns | **0.508 ns** in `func`, **1.843 ns** in `scan_shift` (the ring flops) | sign-off `clocks`, r10 |
 | Register clock-pin slew at tt | 150 ps | 128 ps worst | sign-off `clocks`, r10 |
@@ -93,9 +93,11 @@ Open:
 - The routed pass of run r12 and its whole sign-off run with `--record`:
   setup, slew, capacitance, antenna, port skew and the record row are
   measured only on run r10 (`signoff/pending`).
-- `core_clk` insertion: 3.869 ns at the taps on the global routes of run r12,
-  over the 3.8 ns limit; the north strip's taps are 1,000 to 1,260 um of
-  feed wire from their stations. Skew and the ring tree are not measured
+- `core_clk` insertion and skew: 3.129 to 4.641 ns at ss on the global
+  routes of run r12, over both limits. The north strip's taps hang 1,000 to
+  1,260 um of feed wire from stations in the read channel, and balancing up
+  to the latest tap puts the whole tree near 4 ns; the tree needs a trunk of
+  its own for the north strip (run r12). The ring tree is not measured
   routed yet.
 - The two required results (Gray buses, skewed lanes) stand from run r10 and
   are to be made again on the final layout, with the hand-off views.
