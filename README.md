@@ -106,7 +106,7 @@ Open:
   "about 38,000".
 - The interface's flush length limit of 16 lane cycles was not measured
   again after DR16, which can lengthen a core flush by about one core cycle.
-- CI takes 26 minutes, over the 20 aimed at; placement's repair is most of it.
+- CI takes 26 to 31 minutes (runs c05, c06), over the 20 aimed at; placement's repair is most of it.
 - The `scan_shift` exceptions between the lane words and the head register,
   the ring configuration and its copy, and the snapshot and its shadow also
   rest on no scan chain linking those flops, which was seen once on the r10
