@@ -138,7 +138,10 @@ Other findings
 Not reached
 -----------
 
-The detailed route, the ECO rounds, the GDS and the whole sign-off run of
-this database did not finish within this session, so setup, slew, antenna,
+The detailed route started from this global route at 20:41 and stood at
+its third optimization iteration with 6,955 violations at 21:25 (first
+iteration 22,473, then 8,293), the same course as run r10's route, when the
+session ended. The ECO rounds, the GDS and the whole sign-off run of this
+database were not reached, so setup, slew, antenna,
 clock and port skew figures after routing are not measured. The pending list
 keeps the figures of run r10.
