@@ -3,6 +3,7 @@
 # the result, and a last round slew and capacitance alone
 set corners {ss_100C_1v60 ff_n40C_1v95}
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 use_threads 1
 set mode $::env(ECO_MODE)
 load_stage $::env(ECO_FROM)
@@ -43,7 +44,19 @@ if {$mode eq "scan_shift"} {
 foreach {port value} $held {
     unset_case_analysis [get_ports $port]
 }
+# Release the scan enable tree, held from repair since the scan stage, for
+# this repair alone, as the global-route stage does, and hold it again after
+set held_objects {}
+foreach object [concat [$block getNets] [$block getInsts]] {
+    if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend held_objects $object
+    }
+}
 repair_design
+foreach object $held_objects {
+    $object setDoNotTouch 1
+}
 foreach {port value} $held {
     set_case_analysis $value [get_ports $port]
 }
@@ -59,13 +72,16 @@ if {$mode ne "electrical"} {
 # router when legalizing moved neighbours). The conb_1 padding is left out,
 # since the legalizer does not keep it against locked cells: a new cell
 # beside a tie cell is then left to the rule deck.
+# The decoupling cells, which have no pin but the rails, stay free, so that
+# the legalizer can shift them to make room near the new cells.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] ||
         [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         incr changed
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" &&
+              ![string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -78,53 +94,33 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed or moved, and route them
+# Drop the wires of every signal net and route the whole block again on the
+# global routes, which the incremental global route has brought up to date
+# for the nets that changed. In run r15, and again on r15's database with
+# only the changed nets' wires dropped, the router left 9,881 and then
+# 5,419 violations that further iterations did not remove, most of them
+# shorts on met1 and met2 in the north strip round nets with up to 44
+# diodes; the route stage, which routes every net at once, ends with none.
 step "reroute"
 set nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-# Drop the wires of every cell on those nets as well: the router finds
-# no way into a pin that wires routed before hem in (DRT-1231)
-set cells {}
-dict for {name net} $nets {
-    foreach iterm [$net getITerms] {
-        dict set cells [[$iterm getInst] getName] [$iterm getInst]
-    }
-}
-dict for {name inst} $cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+if {$changed} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             dict set nets [$net getName] $net
         }
     }
 }
 dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+    odb::dbWire_destroy [$net getWire]
 }
 puts "ECO nets rerouted: [dict size $nets]"
 global_route -end_incremental
 global_connect
 if {[dict size $nets]} {
-    # The router can stop on a pin without an access point (DRT-1231), where
-    # the wires already routed round a pin of a rerouted net leave it no
-    # way in. Drop the wires of every cell on that net too, so that its
-    # other pins get room as well, and route again, six times at most.
+    # The router can stop on a pin without an access point (DRT-1231). Drop
+    # the wires of the nets that it names, if any are left, and route again,
+    # six times at most.
     use_threads 8
-    set dropped {}
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -144,31 +140,19 @@ if {[dict size $nets]} {
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 error "detailed route: $pin is no connected pin"
             }
-            set cells 0
-            foreach member [[$iterm getNet] getITerms] {
-                set inst [$member getInst]
-                if {[$inst getName] in $dropped} {
-                    continue
-                }
-                foreach other [$inst getITerms] {
-                    set net [$other getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
-                    }
-                }
-                lappend dropped [$inst getName]
-                incr cells
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
-            puts "Route attempt $attempt stopped at $pin without an access point; wires of $cells cells on its net dropped"
+            puts "Route attempt $attempt stopped at $pin without an access point; wires of [$net getName] dropped"
         }
     }
     use_threads 1
-    # Protect the gates of the rerouted nets, in two rounds at most
+    # Protect the gates of the rerouted nets, in three rounds at most
     set count [check_antennas -report_file $reports/eco_${mode}_antennas.rpt]
     puts "Antenna violations after the ECO: $count"
-    for {set round 1} {$count > 0 && $round <= 2} {incr round} {
-        protect_gates
-        global_connect
+    for {set round 1} {$count > 0 && $round <= 3} {incr round} {
+        protect_routed_gates $reports/eco_${mode}_antennas.rpt eco_${mode}_$round
         use_threads 8
         detailed_route -output_drc $reports/eco_${mode}_antenna_${round}_drc.rpt -droute_end_iter 64 -verbose 1
         use_threads 1

@@ -56,6 +56,12 @@ DECAP_TARGET ?= 1000000
 SRAM_BUFFER_REACH ?= 300
 SRAM_OUTPUT_REACH ?= 100
 
+# Slew and capacitance margins in percent for the repair on global routes,
+# which estimates wires with the platform's typical values while sign-off
+# extracts them with the kit's maximum RC rules
+REPAIR_SLEW_MARGIN ?= 25
+REPAIR_CAP_MARGIN ?= 20
+
 # ECO margins in ns, on parasitics extracted with sign-off's rules. ECO = 0
 # takes the routed database as final. In run r15 the first round's 150
 # repaired cells could not be routed again in the north strip (9,881
@@ -68,7 +74,7 @@ ECO_HOLD_MARGIN ?= 0.05
 export FLOW_DIR CONSTRAINTS_DIR BUILD_DIR FLOW_HOME PDK_ROOT FLOW_THREADS SLOW_LIB
 export WINDOW CLOCK_PERIOD RTL_FILES
 export DIE_WIDTH DIE_HEIGHT CORE_MARGIN NORTH_STRIP SOUTH_STRIP EAST_CLEARANCE MACRO_GAP MACRO_HALO RECORD_WIDTH
-export PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_TAP_SIZE CLOCK_RING_TAP_SIZE CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DECAP_TARGET SRAM_BUFFER_REACH SRAM_OUTPUT_REACH ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export PLACE_DENSITY PLACE_TIMING_DRIVEN CLOCK_TAP_SIZE CLOCK_RING_TAP_SIZE CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN MIN_ROUTING_LAYER MAX_ROUTING_LAYER DECAP_TARGET SRAM_BUFFER_REACH SRAM_OUTPUT_REACH REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export SRAM_LIB := $(VIEW_DIR)/$(SRAM).lib
 export TMPDIR := /tmp
 
@@ -155,12 +161,12 @@ $(KEY_DIR)/balanced: $(KEY_DIR)/repaired $(addprefix $(FLOW_DIR)/,balance.tcl cl
 	$(call write_key,)
 
 $(KEY_DIR)/global_route: $(KEY_DIR)/balanced $(addprefix $(FLOW_DIR)/,global_route.tcl grt_settings.tcl clock_balance.tcl) FORCE
-	$(call write_key,$(SRAM_BUFFER_REACH) $(SRAM_OUTPUT_REACH))
+	$(call write_key,$(SRAM_BUFFER_REACH) $(SRAM_OUTPUT_REACH) $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN))
 
-$(KEY_DIR)/routed: $(KEY_DIR)/global_route $(FLOW_DIR)/route.tcl FORCE
+$(KEY_DIR)/routed: $(KEY_DIR)/global_route $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antennas.tcl FORCE
 	$(call write_key,$(DECAP_TARGET))
 
-$(KEY_DIR)/eco: $(KEY_DIR)/routed $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl FORCE
+$(KEY_DIR)/eco: $(KEY_DIR)/routed $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl FORCE
 	$(call write_key,$(ECO) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(KEY_DIR)/final: $(KEY_DIR)/eco $(FLOW_DIR)/final.tcl FORCE

@@ -79,26 +79,70 @@ step "global route"
 route_globally global_route
 
 # Repair on the global routes, then route the cells that legalizing moved
+# Repair slew and capacitance on the global routes with margins, since
+# sign-off extracts with the kit's maximum RC rules: on run r15's routed
+# layout, sign-off's slew at the slow corner was 1.10 times this stage's
+# estimate at the median and 1.23 times at the 90th percentile, over the pins
+# that both called over the limit (diodes left out). The case analysis on
+# the scan enable and test mode is lifted for the repair, which would
+# otherwise leave their nets out, and set again after.
+proc count_electrical {label} {
+    estimate_parasitics -global_routing
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts "Electrical misses $label: $slews slew, $caps capacitance (no margin)"
+}
+#
+# The scan enable tree, held from repair since the scan stage, is released
+# for these repairs alone: in a first run of this stage 14 of its leaf nets,
+# up to 450 um across, stayed over the slew limit with the hold on. The
+# repair may size its buffers or add buffers below them; it stays a tree,
+# and its nets and buffers are held again after.
+proc repair_electrical {} {
+    set block [ord::get_db_block]
+    set held_nets {}
+    set held_cells {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held_nets $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held_cells $inst
+        }
+    }
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    legalize
+    global_route -end_incremental
+    foreach net $held_nets {
+        $net setDoNotTouch 1
+    }
+    foreach inst $held_cells {
+        $inst setDoNotTouch 1
+    }
+}
+
 step "repair design on global routes"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# Lift the case analysis on the scan enable and test mode for this step,
-# which would otherwise leave their nets out, and set it again after
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-global_route -start_incremental
-legalize
-global_route -end_incremental
+count_electrical "before the repair"
+repair_electrical
+count_electrical "after the repair"
 
 step "repair timing on global routes"
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
 legalize
 global_route -end_incremental
 check_placement -verbose
@@ -111,6 +155,31 @@ step "antennas"
 protect_gates
 check_placement -verbose
 global_connect
+
+# Repair slew and capacitance again with the diodes in place. In run r15
+# the diodes came after the repair, and their wires and pins left 1,188 pins
+# over the slew limit on this stage's estimate and 2,855 at sign-off, among
+# them single-load nets of a millimetre with up to 73 diodes at the load.
+step "repair design with the diodes"
+count_electrical "with the diodes"
+repair_electrical
+count_electrical "after the repair"
+check_placement -verbose
+global_connect
+
+# Repair setup and hold again, since the second repair's resizing speeds
+# short paths too: without this step a hold miss of 0.35 ns on rx_data1[10]
+# came back after it. (With this step alone, and none between the first
+# repair and the antennas, the second repair stopped on EST-0104,
+# inconsistent parasitics state.)
+step "repair timing after the diodes"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+legalize
+global_route -end_incremental
+check_placement -verbose
 
 # Size the clock taps again on the final global routes. This stage routes
 # every net again, and its antenna repair reroutes the nets that it

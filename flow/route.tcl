@@ -1,5 +1,6 @@
 # Detailed routing of rossland_esr
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/antennas.tcl
 use_threads 1
 load_stage global_route
 set ::clock_tree_built 1
@@ -38,8 +39,8 @@ insert_decap -target_cap $::env(DECAP_TARGET) -cells {
 }
 global_connect
 
-# Route, then put diodes on the nets that still break an antenna rule and
-# route again, three times at most; the ECO stage repairs what its own
+# Route, then put diodes beside the gates that still break an antenna rule
+# and route again, four times at most; the ECO stage repairs what its own
 # routing adds
 step "detailed route"
 proc route {name} {
@@ -64,10 +65,9 @@ step "antennas"
 set violations [antenna_nets]
 puts "Antenna violations after routing: $violations"
 set round 0
-while {$violations > 0 && $round < 3} {
+while {$violations > 0 && $round < 4} {
     incr round
-    protect_gates
-    global_connect
+    protect_routed_gates $reports/antennas.rpt $round
     route route_antenna_$round
     set violations [antenna_nets]
     puts "Antenna violations after repair $round: $violations"
