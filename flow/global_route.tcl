@@ -79,6 +79,17 @@ step "global route"
 route_globally global_route
 
 # Repair on the global routes, then route the cells that legalizing moved
+# Estimate the parasitics from the global routes. An edit made outside the
+# resizer, such as new cells joined to the supplies by global_connect,
+# leaves nets marked invalid that this estimate does not clear, and the
+# next repair then stops on EST-0104 (inconsistent parasitics state), as the
+# repair after the diodes did in a first run of this stage. An estimate
+# from placement first clears them.
+proc estimate_routes {} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+
 # Repair slew and capacitance on the global routes with margins, since
 # sign-off extracts with the kit's maximum RC rules: on run r15's routed
 # layout, sign-off's slew at the slow corner was 1.10 times this stage's
@@ -87,7 +98,7 @@ route_globally global_route
 # the scan enable and test mode is lifted for the repair, which would
 # otherwise leave their nets out, and set again after.
 proc count_electrical {label} {
-    estimate_parasitics -global_routing
+    estimate_routes
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
     puts "Electrical misses $label: $slews slew, $caps capacitance (no margin)"
@@ -114,7 +125,7 @@ proc repair_electrical {} {
             lappend held_cells $inst
         }
     }
-    estimate_parasitics -global_routing
+    estimate_routes
     global_route -start_incremental
     unset_case_analysis [get_ports {test_mode scan_en}]
     repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
@@ -130,7 +141,7 @@ proc repair_electrical {} {
 }
 
 step "repair design on global routes"
-estimate_parasitics -global_routing
+estimate_routes
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -139,7 +150,7 @@ repair_electrical
 count_electrical "after the repair"
 
 step "repair timing on global routes"
-estimate_parasitics -global_routing
+estimate_routes
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
@@ -169,11 +180,9 @@ global_connect
 
 # Repair setup and hold again, since the second repair's resizing speeds
 # short paths too: without this step a hold miss of 0.35 ns on rx_data1[10]
-# came back after it. (With this step alone, and none between the first
-# repair and the antennas, the second repair stopped on EST-0104,
-# inconsistent parasitics state.)
+# came back after it.
 step "repair timing after the diodes"
-estimate_parasitics -global_routing
+estimate_routes
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
@@ -193,7 +202,7 @@ set tap_records [find_tap_records]
 balance_taps 16 0.04 global_routing
 
 step "timing on global routes"
-estimate_parasitics -global_routing
+estimate_routes
 foreach corner $corners {
     puts "Clock trees at $corner"
     report_clock_latency -scenes $corner -digits 3
