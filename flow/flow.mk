@@ -163,7 +163,10 @@ $(KEY_DIR)/balanced: $(KEY_DIR)/repaired $(addprefix $(FLOW_DIR)/,balance.tcl cl
 $(KEY_DIR)/global_route: $(KEY_DIR)/balanced $(addprefix $(FLOW_DIR)/,global_route.tcl grt_settings.tcl clock_balance.tcl) FORCE
 	$(call write_key,$(SRAM_BUFFER_REACH) $(SRAM_OUTPUT_REACH) $(REPAIR_SLEW_MARGIN) $(REPAIR_CAP_MARGIN))
 
-$(KEY_DIR)/routed: $(KEY_DIR)/global_route $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antennas.tcl FORCE
+$(KEY_DIR)/route_hold: $(KEY_DIR)/global_route $(FLOW_DIR)/route_hold.tcl FORCE
+	$(call write_key,)
+
+$(KEY_DIR)/routed: $(KEY_DIR)/route_hold $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antennas.tcl FORCE
 	$(call write_key,$(DECAP_TARGET))
 
 $(KEY_DIR)/eco: $(KEY_DIR)/routed $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl FORCE
@@ -209,7 +212,10 @@ $(BUILD_DIR)/balanced.odb: $(KEY_DIR)/balanced | $(BUILD_DIR)/repaired.odb
 $(BUILD_DIR)/global_route.odb: $(KEY_DIR)/global_route | $(BUILD_DIR)/balanced.odb
 	$(call run_stage,global_route,$(OPENROAD) -no_init -exit $(FLOW_DIR)/global_route.tcl)
 
-$(BUILD_DIR)/routed.odb: $(KEY_DIR)/routed | $(BUILD_DIR)/global_route.odb
+$(BUILD_DIR)/route_hold.odb: $(KEY_DIR)/route_hold | $(BUILD_DIR)/global_route.odb
+	$(call run_stage,route_hold,$(OPENROAD) -no_init -exit $(FLOW_DIR)/route_hold.tcl)
+
+$(BUILD_DIR)/routed.odb: $(KEY_DIR)/routed | $(BUILD_DIR)/route_hold.odb
 	$(call run_stage,route,$(OPENROAD) -no_init -exit $(FLOW_DIR)/route.tcl)
 
 # Each ECO round extracts its database at both corners, each in a session of

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/antennas.tcl
 use_threads 1
-load_stage global_route
+load_stage route_hold
 set ::clock_tree_built 1
 read_constraints func
 set_wires
