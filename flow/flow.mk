@@ -63,10 +63,12 @@ REPAIR_SLEW_MARGIN ?= 25
 REPAIR_CAP_MARGIN ?= 20
 
 # ECO margins in ns, on parasitics extracted with sign-off's rules. ECO = 0
-# takes the routed database as final. In run r15 the first round's 150
-# repaired cells could not be routed again in the north strip (9,881
-# violations that 50 router iterations left unchanged), so the ECO is off
-# and its slew and capacitance misses stand open.
+# takes the database of the last antenna rounds as final. ECO = 1 runs the
+# rounds, each of which drops every signal wire and routes the whole block
+# again once it has changed a cell. In run r15 the ECO rerouted only the
+# changed nets and left 9,881 violations in the north strip; on run r18's
+# routed database its repair found 17 nets over the slew limit and changed
+# no cell, so it stays off.
 ECO ?= 0
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
@@ -169,7 +171,10 @@ $(KEY_DIR)/route_hold: $(KEY_DIR)/global_route $(FLOW_DIR)/route_hold.tcl FORCE
 $(KEY_DIR)/routed: $(KEY_DIR)/route_hold $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antennas.tcl FORCE
 	$(call write_key,$(DECAP_TARGET))
 
-$(KEY_DIR)/eco: $(KEY_DIR)/routed $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl FORCE
+$(KEY_DIR)/antennas: $(KEY_DIR)/routed $(FLOW_DIR)/route_antennas.tcl $(FLOW_DIR)/antennas.tcl FORCE
+	$(call write_key,)
+
+$(KEY_DIR)/eco: $(KEY_DIR)/antennas $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antennas.tcl FORCE
 	$(call write_key,$(ECO) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(KEY_DIR)/final: $(KEY_DIR)/eco $(FLOW_DIR)/final.tcl FORCE
@@ -228,13 +233,16 @@ define eco_round
 	$(call run_stage,eco_$(1),ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3) $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco.tcl)
 endef
 
-$(BUILD_DIR)/eco.odb: $(KEY_DIR)/eco | $(BUILD_DIR)/routed.odb
+$(BUILD_DIR)/antennas.odb: $(KEY_DIR)/antennas | $(BUILD_DIR)/routed.odb
+	$(call run_stage,route_antennas,$(OPENROAD) -no_init -exit $(FLOW_DIR)/route_antennas.tcl)
+
+$(BUILD_DIR)/eco.odb: $(KEY_DIR)/eco | $(BUILD_DIR)/antennas.odb
 ifeq ($(ECO),1)
-	$(call eco_round,func,routed,eco_func)
+	$(call eco_round,func,antennas,eco_func)
 	$(call eco_round,scan_shift,eco_func,eco_scan_shift)
 	$(call eco_round,electrical,eco_scan_shift,eco)
 else
-	cp $(BUILD_DIR)/routed.odb $@.partial
+	cp $(BUILD_DIR)/antennas.odb $@.partial
 	mv $@.partial $@
 endif
 
