@@ -10,8 +10,8 @@ core clock, flat, with its hierarchy kept through synthesis.
 
 ![Routed layout, met2 to met5](doc/layout_routed.png)
 
-The picture is the final GDS of run r15 (flow 7b28830, RTL 7d47c83), met2 to
-met5: the eight queue SRAMs in two rows, the read channel between them with
+The picture is the final GDS of run r18 (flow d285eff, RTL 7d47c83), met2
+to met5: the eight queue SRAMs in two rows, the read channel between them with
 the four readout pipes, the north strip with the lanes, deskew, router and
 the slices of zones 0 to 3, and the south strip with the slices of zones 4
 to 7. `doc/layout_placed.png` shows the same placement with its cells
@@ -20,41 +20,44 @@ coloured by unit.
 ## Targets and results
 
 The design is **not signed off**. The last whole sign-off run, with
-`--record` on the final database of run r15, ended in `SIGNOFF FAIL
-rossland_esr (not signed off): 25 passed; failed: slack, clocks, record;
-open: antenna, electrical`. Its three failures were pending rows under which
-nothing failed any more (setup, both port skews and the record row), which
-are removed since. A clean clone's `make signoff` then ended in `SIGNOFF OPEN
-rossland_esr (not signed off): 27 passed; open: antenna, electrical`. What
-stays open is the antenna rule on 9 nets and the slew and capacitance limits,
-because the ECO that would repair them could not route its changes in the
-north strip and is off. Every figure below is from run r15 unless another
-run is named, on the committed flow and RTL.
+`--record` on the final database of run r18, ended in `SIGNOFF FAIL
+rossland_esr (not signed off): 27 passed; failed: antenna; open:
+electrical`. The
+antenna failure is the pending row under which nothing fails any more (no
+net breaks the rule), which is removed since: `signoff run --only
+antenna,electrical` then passes `antenna` and leaves `electrical` open.
+`make checks` on this layout passes every check but `check-flush`. A first run on the routed
+database before the late antenna rounds likewise failed only the
+capacitance row, also removed. What stays open is the slew limit on 298
+pins at ss and 57 at tt (2,855 and 682 in run r15): ten nets that carry 22
+to 33 antenna diodes each (`runs/r18-electrical-margins.rst`). Figures below
+are from run r18 where the row names it, and from run r15 where that run's
+layout was the last to measure them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained throughput (workload run) | at least 990 events per 1,000 core cycles | 997 | sign-off `bench`, r15, 7b28830 |
 | Bench on the RTL | every run passes | 12 of 12 runs (20 items) | sign-off `bench`, r15 (in CI) |
-| Bench on the synthesized and final netlists | every run, 3 random starts and all ones | 24 of 24 items | sign-off `gatesim`, r15 |
+| Bench on the synthesized and final netlists | every run, 3 random starts and all ones | 24 of 24 items | sign-off `gatesim`, r18 |
 | Lanes six words apart in either order, clocks at different phases (second required result) | passes on both netlists | passes from all four starts on both (`runs/r09-skewed-lanes-netlists.rst`) | sign-off `gatesim`, r15 |
-| Gray pointer buses, spread and delay at ss and ff (first required result) | 2.0 ns, 10 ns | 16 of 16 pass; worst spread 0.781 ns, worst delay 4.609 ns (`runs/gray_buses.txt`) | `make check-gray`, r15 |
-| Setup, `func` and `scan_shift` | 0 | +0.487 ns (`func`, ss), +1.856 ns (`scan_shift`, ss) | sign-off `slack`, r15 |
-| Hold, every mode and corner | 0 | +0.052 ns worst (both modes at ff) | sign-off `slack`, r15 |
-| `core_clk` insertion and skew, ss and ff | 3.8 ns, 0.7 ns | 3.428 ns, skew 0.440 ns at ss; 1.360 ns, 0.206 ns at ff (`runs/clock_trees.txt`) | `make check-clocks`, r15 |
-| Lane clocks insertion and skew | 3.0 ns, 0.5 ns | 2.090 to 2.229 ns, skew 0.188 to 0.291 ns at ss | `make check-clocks`, r15 |
-| `ring_clk` insertion and skew | 3.0 ns, 0.5 ns | 1.882 ns, skew 0.094 ns at ss | `make check-clocks`, r15 |
-| Port budgets: registers on port paths within 0.5 ns (`func`) and 1.5 ns (`scan_shift`) of the mean | 0.5 ns, 1.5 ns | 0.262 ns (`func`), 0.850 ns (`scan_shift`) | sign-off `clocks`, r15 |
-| Register clock-pin slew at tt | 150 ps | 122.8 ps worst | sign-off `clocks`, r15 |
-| Slew, capacitance | Liberty's and 0.75 ns | **2,855** pins over the slew limit at ss (682 at tt, 19 at ff), worst 2.444 ns; **3** over capacitance | sign-off `electrical`, r15 (open) |
-| Antenna rule | no net over | **9** nets over, worst ratio 603 against 400 | sign-off `antenna`, r15 (open) |
-| Routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | sign-off `routing`, `drc`, `lvs`, r15 |
-| Static IR drop per rail | 3% | 0.047% (0.85 mV) on VGND, 0.032% on VPWR, with ideal supplies on the met5 pins | sign-off `ir`, r15 |
-| Power (workload run, tt) | recorded | 145.2 mW | sign-off `power`, r15 |
-| Utilization at the start (synthesized cells at scan size and SRAMs over the core) | 46% | 46.09%; 49.07% with the 19,568 cells added by the flow | `make check-util`, r15 |
+| Gray pointer buses, spread and delay at ss and ff (first required result) | 2.0 ns, 10 ns | 16 of 16 pass; worst spread 0.755 ns, worst delay 4.563 ns (`runs/gray_buses.txt`) | `make check-gray`, r18 |
+| Setup, `func` and `scan_shift` | 0 | +0.421 ns, the worst of both modes (sign-off's record, `runs/signoff.csv`) | sign-off `slack`, r18 |
+| Hold, every mode and corner | 0 | +0.051 ns worst | sign-off `slack`, r18 |
+| `core_clk` insertion and skew, ss and ff | 3.8 ns, 0.7 ns | 3.428 ns, skew 0.440 ns at ss; 1.360 ns, 0.206 ns at ff (`runs/clock_trees.txt`) | `make check-clocks`, r18 (the trees of r15) |
+| Lane clocks insertion and skew | 3.0 ns, 0.5 ns | 2.090 to 2.229 ns, skew 0.188 to 0.291 ns at ss | `make check-clocks`, r18 (the trees of r15) |
+| `ring_clk` insertion and skew | 3.0 ns, 0.5 ns | 1.882 ns, skew 0.094 ns at ss | `make check-clocks`, r18 (the trees of r15) |
+| Port budgets: registers on port paths within 0.5 ns (`func`) and 1.5 ns (`scan_shift`) of the mean | 0.5 ns, 1.5 ns | 0.262 ns (`func`), 0.850 ns (`scan_shift`) | sign-off `clocks`, r15 (passes in r18, figure not read) |
+| Register clock-pin slew at tt | 150 ps | 122.8 ps worst | sign-off `clocks`, r15 (passes in r18, figure not read) |
+| Slew, capacitance | Liberty's and 0.75 ns | **298** pins over the slew limit at ss (57 at tt, none at ff), worst 1.225 ns; none over capacitance | sign-off `electrical`, r18 (slew open) |
+| Antenna rule | no net over | none over (110 nets after routing, then 16, 5, 3, 2, 1, 0 over six rounds of diodes) | sign-off `antenna`, r18 |
+| Routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | sign-off `routing`, `drc`, `lvs`, r18 |
+| Static IR drop per rail | 3% | 0.047% (0.85 mV) on VGND, 0.032% on VPWR, with ideal supplies on the met5 pins | sign-off `ir`, r15 (passes in r18, figure not read) |
+| Power (workload run, tt) | recorded | 145.4 mW | sign-off `power`, r18 |
+| Utilization at the start (synthesized cells at scan size and SRAMs over the core) | 46% | 46.09%; 49.30% with the 18,738 cells added by the flow | `make check-util`, r18 |
 | Outline | fixed at RTL freeze, at most 6,320,074 um2 | 3178.60 x 1988.32 um, 6,320,074 um2 | sign-off `goals`, r15 |
 | Units in their regions | every unit's cell inside its region, 10 um allowed for legalization | 47,803 cells held, 135 over an edge by up to 4.96 um | `make check-floorplan`, r12 (the placement of r15) |
-| Scan chains | 12, by domain, every chain shifts, every flop takes its scan input, no link across a `scan_shift` exception | see run r15's record | `make check-scan`, r15 |
-| Four-state run | no control output unknown after reset | none unknown | `make check-xstate`, r15 |
+| Scan chains | 12, by domain, every chain shifts, every flop takes its scan input, no link across a `scan_shift` exception | see run r15's record; passes on r18's final netlist | `make check-scan`, r18 |
+| Four-state run | no control output unknown after reset | none unknown | `make check-xstate`, r18 |
 | Lane flush length | from the fourth to the sixteenth lane edge after the later reset | 3 to 15 edges: **4** flushes after a core reset end at the third edge (`runs/r16-flush-length.rst`) | `make check-flush`, r16 (open) |
 | Cells | about 38,000 planned | 47,264 synthesized, buffers and ties aside (47,295 in all) | sign-off `size`, r15 |
 | RTL coverage | 90% of lines and branches | 99.7% lines, 99.7% branches | sign-off `coverage`, r15 (in CI) |
@@ -108,19 +111,19 @@ no chain links its registers; the floorplan with its regions and check; the
 flow from synthesis to GDS, its stages written atomically and stopped with
 make; every clock tree within its insertion and skew limits at ss and ff in
 both modes, and the port budgets (run r15); setup and hold in every mode and
-corner; DRC, LVS and IR drop; both required results on the final layout
+corner; capacitance and the antenna rule (run r18); DRC, LVS and IR drop; both required results on the final layout
 (Gray buses, skewed lanes); the hand-off views with their read-back
 (`make handoff`); the project's own checks, each seen to fail once on a bad
 input; the mutant survivors, killed or proved equivalent.
 
 Open:
-- Slew and capacitance (2,855 and 3 pins at ss) and the antenna rule
-  (9 nets). Most slew misses are long nets that carry rows of antenna diodes
-  from the global-route stage: 1,838 of the 2,855 pins are diodes. The ECO that would repair them resized 118
-  cells and added 32 buffers, and its reroute then held 9,881 violations in
-  the north strip, so it is off (`ECO = 0`, run r15). A second attempt, with
-  the repair kept out of the north strip or fewer diodes at global route, is
-  still to be made.
+- The slew limit: 298 pins at ss and 57 at tt (run r18). The worst nets
+  carry 22 to 33 antenna diodes each from the global-route stage's five
+  rounds: eight single-load nets of 670 to 1,050 um behind long-wire
+  buffers and two SRAM tie nets from a `conb_1` about 480 um away. The ECO
+  (off, `ECO = 0`) found 17 nets over on extracted parasitics and changed
+  no cell. Not yet tried: fewer antenna rounds at global route, tie cells
+  beside the SRAM pins, and buffering these nets by hand.
 - The lane flush ends at the third lane edge after a core reset in 4 of 102
   cases, where the interface promises no earlier than the fourth
   (`make check-flush`, run r16). It was so before DR16 as well. Either the
@@ -129,7 +132,7 @@ Open:
 - The cell count is 24% over the plan's estimate at the smallest accepted
   `WINDOW`; the lock's planned size (76,000) is twice the requirements'
   "about 38,000", which no check fails.
-- CI takes 26 to 31 minutes (runs c05, c06), over the 20 aimed at;
+- CI takes 25 to 31 minutes (runs c05 to c08), over the 20 aimed at;
   placement's repair is most of it.
 
 ## Using it
@@ -143,7 +146,7 @@ its SRAM macros in `$PDK_ROOT`. Murphi models need `rumur`.
 | `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks, the flow through placement with its checks, and signoff's early checks on the placed database |
 | `make bench` | The bench alone on the RTL |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/rossland_esr/` |
-| `make scan`, `make cts`, `make repair`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | Later flow stages; each restarts from the first stage whose inputs' content changed. `ECO = 1` runs the three ECO rounds, which are off (run r15) |
+| `make scan`, `make cts`, `make repair`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | Later flow stages; each restarts from the first stage whose inputs' content changed. `ECO = 1` runs the three ECO rounds, which are off (runs r15, r18) |
 | `make signoff` | Builds to GDS, runs the whole `signoff run signoff/rossland_esr.toml` (verdict kept in `build/rossland_esr/logs/signoff.log`), then `make checks` and `make handoff`; fails if any part failed |
 | `make handoff` | Hand-off views in `build/rossland_esr/handoff/` (GDS, abstract LEF, netlist, the SDC of each mode with the clock insertion, SPEF and a timing model per corner, each corner in a session of its own), each read back by the tool that consumes it |
 | `make timing` | Timing tables by path class |
