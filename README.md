@@ -92,9 +92,10 @@ Release 1.0 is the commit named in `doc/release_notes.rst` and below. It is
 **not signed off**: sign-off's verdict on its database is `SIGNOFF OPEN
 rossland_esr (not signed off): 27 passed; open: antenna, electrical`, and
 `signoff run signoff/rossland_esr.toml --release` fails on those two. Its
-figures are those of run r15 in the table above. A `make signoff` from a clean
-clone gave the same verdict, with all 16 recorded figures within 2% of
-`runs/signoff.csv`, and a final DEF and netlist identical to run r15's (run
+figures are run r15's, as the table stood at that commit; the table above
+has moved on to run r18, which is not a release. A `make signoff` from a
+clean clone gave the same verdict, with all 16 recorded figures within 2% of
+`runs/signoff.csv` as it stood then, and a final DEF and netlist identical to run r15's (run
 r15's record). Its own checks fail only in `make check-flush`, the open lane
 flush item.
 
@@ -146,7 +147,7 @@ its SRAM macros in `$PDK_ROOT`. Murphi models need `rumur`.
 | `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks, the flow through placement with its checks, and signoff's early checks on the placed database |
 | `make bench` | The bench alone on the RTL |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/rossland_esr/` |
-| `make scan`, `make cts`, `make repair`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | Later flow stages; each restarts from the first stage whose inputs' content changed. `ECO = 1` runs the three ECO rounds, which are off (runs r15, r18) |
+| `make scan`, `make cts`, `make repair`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | Later flow stages (`make route` runs the scan-shift hold repair on the global routes first; `make eco` runs the late antenna rounds first); each restarts from the first stage whose inputs' content changed. `ECO = 1` runs the three ECO rounds, which are off (runs r15, r18) |
 | `make signoff` | Builds to GDS, runs the whole `signoff run signoff/rossland_esr.toml` (verdict kept in `build/rossland_esr/logs/signoff.log`), then `make checks` and `make handoff`; fails if any part failed |
 | `make handoff` | Hand-off views in `build/rossland_esr/handoff/` (GDS, abstract LEF, netlist, the SDC of each mode with the clock insertion, SPEF and a timing model per corner, each corner in a session of its own), each read back by the tool that consumes it |
 | `make timing` | Timing tables by path class |
