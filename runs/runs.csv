@@ -23,3 +23,4 @@ c07-ci-clean-clone,0cc25b9,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty
 r17-clean-signoff,3782a41,gds,0.487,0,0.052,0,0,771654,0.052,1.856,0.267,0.052,3.428,0.440,1.360,0.206,"make signoff from a clean clone (started at 2e043d2, brought to 3782a41 after route): same route iteration by iteration, final DEF and netlist equal to r15; SIGNOFF OPEN, 27 passed, open antenna and electrical, record 16 of 16 within 2%; own checks pass but check-flush"
 r18-electrical-margins,d285eff,gds,0.421,0,0.051,0,0,786035,,,,,3.428,0.440,1.360,0.206,"global-route slew and capacitance repair with 25%/20% margins, scan enable tree released, again after the diodes, timing after each; scan_shift hold on global routes (6 buffers); routed-stage diodes at the pins check_antennas names (110/16/5/3/2), late rounds to 0; sign-off: slew 298 pins at ss (2,855 in r15), capacitance 0, antenna 0; ECO repair on r18 changed no cell"
 c08-ci-clean-clone,111cd12,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, 4 threads: all PASS in 25 min"
+c09-ci-clean-clone,9a2252f,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, 4 threads, with the route_hold and route_antennas stages in flow.mk: all PASS in 19 min"
