@@ -15,8 +15,12 @@ include scripts/checks.mk
 
 .PHONY: ci ci-function ci-early test bench signoff
 
-# Run the checks that every landing must pass
-ci: ci-function ci-flow ci-early
+# Run the checks that every landing must pass. The RTL checks run beside
+# the flow to placement, which they share nothing with; each part's output
+# is printed whole when it ends.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) ci-early
 
 # Check the lock, design, bench and mutants on the RTL
 ci-function:

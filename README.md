@@ -130,8 +130,11 @@ Open:
 - The cell count is 24% over the plan's estimate at the smallest accepted
   `WINDOW`; the lock's planned size (76,000) is twice the requirements'
   "about 38,000", which no check fails.
-- CI takes 19 to 31 minutes (runs c05 to c12), over the 20 aimed at;
-  placement's repair is most of it.
+- CI took 19 to 31 minutes (runs c05 to c13) with its parts one after
+  another; with the RTL checks beside the flow to placement it took 16
+  minutes (run c14, flow at 4 threads, on a machine shared with another
+  flow run), under the 20 aimed at. Global placement and its repair are
+  most of it, so a slower machine can still pass 20.
 
 ## Using it
 
