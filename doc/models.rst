@@ -402,5 +402,7 @@ and 46 events and are abandoned in their second streams by the next token, and
 each must read two events fewer there than the pipe before it.
 
 **Mutants no run can catch.** The readout's ``write_half`` and the deskew's
-``tag_mismatch`` without their resets change no output. ``tests/formal``
-holds the proofs, their logs and a record of them.
+``tag_mismatch`` without their resets change no output, nor does the lane's
+write permission without ``lane_ack`` while the core clock is no slower than
+the lane clock. ``tests/formal`` holds the proofs, the logs of the first two
+and a record of all three.

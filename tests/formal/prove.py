@@ -56,9 +56,25 @@ TAG_MISMATCH_ALWAYS = ("""  always_ff @(posedge clk) begin
     tag_mismatch <= |(first_event & ~tag_match);
   end""")
 
+# The lane brings out whether lane_ack's term in its write permission is
+# covered by the other four, in which case the permission without it (the
+# mutant) equals the RTL's
+LANE_PORT = ("""  output logic        overflow
+);""", """  output logic        overflow,
+  output logic        proof_covered
+);""")
+LANE_COVERED = ("""  assign write_allowed = !(lane_req || lane_ack || lane_ack_held || core_req_lane || core_ack_lane);""",
+                """  assign proof_covered = !lane_ack || lane_req || lane_ack_held || core_req_lane || core_ack_lane;
+  assign write_allowed = !(lane_req || lane_ack || lane_ack_held || core_req_lane || core_ack_lane);""")
+
 # Planted differences that must make each proof fail
 WRITE_HALF_FAULT = ("write_half <= tok_half_q;", "write_half <= !tok_half_q;")
 TAG_MISMATCH_FAULT = ("tag_mismatch <= |(first_event & ~tag_match);", "tag_mismatch <= |(first_event & tag_match);")
+# A real difference: the mutant that drops the held acknowledge too, as the
+# lane stood before DR17, where lane_ack alone stops the write at the end
+# of a flush
+LANE_FAULT = ("assign proof_covered = !lane_ack || lane_req || lane_ack_held || core_req_lane || core_ack_lane;",
+              "assign proof_covered = !lane_ack || lane_req || core_req_lane || core_ack_lane;")
 
 # The ring brings out its status counters as its snapshot takes them
 RING_PORT = ("""  input  logic [3:0]      live
@@ -125,10 +141,33 @@ zinit -all"""
     return files, script
 
 
+def lane_ack(folder, fault):
+    probe = [LANE_PORT, LANE_COVERED] + ([LANE_FAULT] if fault else [])
+    files = [copy_module("esr_lane.sv", "esr_lane_probe", probe, folder / "lane_probe.sv")]
+    for name in ("esr_sync.sv", "esr_reset_sync.sv", "esr_clock_gate.sv"):
+        files.append(folder / name)
+        shutil.copy(RTL / name, files[-1])
+    for name in ("clock_gate_cell.sv", "lane_top.sv"):
+        files.append(folder / name)
+        shutil.copy(HERE / name, files[-1])
+    sources = " ".join(path.name for path in files if path.name != "lane_top.sv")
+    script = f"""read_slang --top esr_lane_probe --top esr_reset_sync --single-unit --ignore-assertions {sources}
+read_verilog -formal lane_top.sv
+hierarchy -top lane_top
+proc
+flatten
+zinit -all"""
+    return files, script
+
+
 PROOFS = {
     "write_half": (write_half, "readout pipe 1, write_half without its reset"),
     "tag_mismatch": (tag_mismatch, "deskew, tag_mismatch without its reset"),
+    "lane_ack": (lane_ack, "lane, write permission without lane_ack, lane_ack covered in every reachable state"),
 }
+
+# Proofs across clock domains: every clock is a free input of the solver's step
+MULTICLOCK = {"lane_ack"}
 
 
 def prove(name, out, fault, minutes):
@@ -140,7 +179,8 @@ def prove(name, out, fault, minutes):
     folder.mkdir(parents=True)
     files, script = build(folder, fault)
     listed = "\n".join(str(path) for path in files)
-    (folder / f"{label}.sby").write_text(f"[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n{script}\n\n"
+    options = "mode prove\nmulticlock on\n" if name in MULTICLOCK else "mode prove\n"
+    (folder / f"{label}.sby").write_text(f"[options]\n{options}\n[engines]\nabc pdr\n\n[script]\n{script}\n\n"
                                          f"[files]\n{listed}\n")
     print(f"{label}: proving {what}{', with a planted difference' if fault else ''}", flush=True)
     start = time.time()
