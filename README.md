@@ -19,17 +19,18 @@ coloured by unit.
 
 ## Targets and results
 
-Run r22's final database is **signed off**: `make signoff-flow
-SIGNOFF_FLAGS=--record` on it ended in `SIGNOFF PASS rossland_esr`, with
-the locked limits and no pending row, and `make checks` passes every check.
-The database was built by `make` in a build folder kept between runs r19 to
-r22, each stage rebuilt where its inputs' content changed; a `make signoff`
-from a clean checkout was not run at this commit, so the block has not been
-shown to sign off from committed files alone. Run r22 is run r19's routed
-database with the slew ECO stage, which mended the last four nets over the
-slew limit (`runs/r19-long-wires.rst`, `runs/r20-slew-eco.rst`). Figures
-below are from run r22 where the row names it, and from earlier runs where
-that run's layout was the last to measure them.
+The block is **signed off**: `make signoff` from a clean checkout of
+c9701fd, with an empty build folder and the locked limits beside it (run
+r23, 8 threads, 179 minutes), ended in `SIGNOFF PASS rossland_esr: 29
+passed`, with no pending row, and `make checks` and `make handoff` passed.
+Run r23 rebuilt run r22 exactly: every stage's database, the final netlist
+and DEF byte for byte, the GDS apart from its date fields, and the same 14
+recorded figures (`runs/r23-clean-checkout.rst`). Run r22 is run r19's
+routed database with the slew ECO stage, which mended the last four nets
+over the slew limit (`runs/r19-long-wires.rst`, `runs/r20-slew-eco.rst`).
+Figures below are from run r22, which run r23 reproduced, where the row
+names it, and from earlier runs where that run's layout was the last to
+measure them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -119,14 +120,12 @@ both modes, and the port budgets (run r22); setup and hold in every mode and
 corner; slew, capacitance and the antenna rule (run r22); DRC, LVS and IR drop; both required results on the final layout
 (Gray buses, skewed lanes); the hand-off views with their read-back
 (`make handoff`); the project's own checks, each seen to fail once on a bad
-input; the mutant survivors, killed or proved equivalent; the lane flush
-length (DR17).
+input; the mutant survivors, killed or proved equivalent, and the lane's
+`lane_ack` term in its write permission, which a mutant could drop unseen by
+the bench, proved covered by the other terms (`tests/formal`); the lane
+flush length (DR17); `make signoff` from a clean checkout (run r23).
 
 Open:
-- A `make signoff` from a clean checkout at this commit, which would show
-  that the committed files alone rebuild run r22 and its verdict. Run r22
-  was built stage by stage in a kept build folder, with the thread count
-  fixed at 8.
 - The cell count is 24% over the plan's estimate at the smallest accepted
   `WINDOW`; the lock's planned size (76,000) is twice the requirements'
   "about 38,000", which no check fails.
