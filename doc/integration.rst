@@ -10,8 +10,10 @@ ports do is in the interface document, and the plan behind them is in the
 specification.
 
 Every figure below was measured by ``make handoff`` on the final database of
-run r15 (flow ``7b28830``, RTL ``7d47c83``), unless another run is named. The
-block is not signed off: the release notes list what is open.
+run r23 (commit ``c9701fd``: flow ``7adb640``, RTL ``63131f8``), unless another
+run is named. Run r23 is a ``make signoff`` from a clean checkout, and the
+block is signed off on it: sign-off ended in ``SIGNOFF PASS``, and the
+project's checks passed.
 
 Views
 -----
@@ -76,12 +78,12 @@ point-cloud processor on the east edge.
    * - ``rec_ready``, ``rec_valid``, ``rec_data[0]`` to ``[63]``
      - east, south to north
      - met3
-     - 1203.94 to 1380.74
+     - 1035.30 to 1212.10
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``,
        ``ring_capture``, ``ring_update``, ``ring_out``
      - west, south to north
      - met3
-     - 1217.54 to 1233.86
+     - 970.02 to 986.34
 
 A met2 pin is 0.14 um wide and 0.48 um deep, at a pitch of 1.84 um. A met3
 pin is 0.30 um wide and 0.80 um deep, at a pitch of 2.72 um. The abstract
@@ -117,7 +119,7 @@ line the chip's met5 straps up with them.
      - 24.48
      - 10.12 to 3168.48
 
-In run r15, sign-off put the block at 145.2 mW in the workload run at tt, of
+In run r23, sign-off put the block at 146.4 mW in the workload run at tt, of
 which the SRAMs take 75.5 mW from their Liberty power alone. Its static IR
 drop was 0.047% on ``VGND`` and 0.032% on ``VPWR`` with ideal supplies on the
 met5 pins, so the drop in your grid comes on top.
@@ -167,50 +169,50 @@ pins (SRAMs and clock gates left out), with each corner's parasitics.
    * - ``core_clk``
      - ss_100C_1v60
      - 9,720
-     - 2.988
-     - 3.157
-     - 3.428
+     - 2.838
+     - 3.085
+     - 3.277
      - 0.440
    * - ``core_clk``
      - ff_n40C_1v95
      - 9,720
-     - 1.157
-     - 1.221
-     - 1.360
-     - 0.203
+     - 1.072
+     - 1.202
+     - 1.282
+     - 0.210
    * - ``rx_clk0`` to ``rx_clk3``
      - ss_100C_1v60
-     - 640 each
-     - 1.832 to 2.028
-     - 1.950 to 2.102
-     - 2.090 to 2.229
-     - 0.187 to 0.289
+     - 641 each
+     - 1.764 to 2.104
+     - 1.848 to 2.169
+     - 1.921 to 2.281
+     - 0.101 to 0.239
    * - ``rx_clk0`` to ``rx_clk3``
      - ff_n40C_1v95
-     - 640 each
-     - 0.640 to 0.708
-     - 0.681 to 0.734
-     - 0.729 to 0.795
-     - 0.081 to 0.116
+     - 641 each
+     - 0.620 to 0.735
+     - 0.651 to 0.758
+     - 0.672 to 0.808
+     - 0.051 to 0.105
    * - ``ring_clk``
      - ss_100C_1v60
      - 697
-     - 1.788
-     - 1.843
-     - 1.880
-     - 0.092
+     - 1.763
+     - 1.833
+     - 1.887
+     - 0.124
    * - ``ring_clk``
      - ff_n40C_1v95
      - 697
-     - 0.669
-     - 0.691
-     - 0.707
-     - 0.037
+     - 0.660
+     - 0.688
+     - 0.710
+     - 0.050
 
 The timing model gives the ``core_clk`` tree from a sharp edge at the pin,
-without the driver: 2.554 to 3.015 ns at ss and 0.983 to 1.189 ns at ff. The
+without the driver: 2.425 to 2.877 ns at ss and 0.920 to 1.113 ns at ff. The
 difference is the ``buf_4`` and its slew, for which the last buffer of your own
-tree stands in. The registers on the port paths arrive within 0.262 ns of the
+tree stands in. The registers on the port paths arrive within 0.231 ns of the
 mean at ss (sign-off allows 0.5 ns). Every tree is within the specification's
 insertion and skew limits at ss and ff.
 
@@ -220,8 +222,8 @@ balance them with anything. Route each clock with its own data instead, so that
 the data stays inside its window at the pin.
 
 In ``scan_shift`` every tree hangs from the ``core_clk`` pin through the lane
-and ring test muxes. Over all 12,977 registers the insertion is 2.988 to 4.165
-ns (mean 3.316) at ss and 1.157 to 1.536 ns (mean 1.272) at ff.
+and ring test muxes. Over all 12,981 registers the insertion is 2.838 to 4.132
+ns (mean 3.263) at ss and 1.072 to 1.548 ns (mean 1.259) at ff.
 
 Port budgets
 ------------
@@ -320,13 +322,13 @@ The twelve chains each stay in one clock domain, and none of them inverts.
      - Flops each
    * - 0 to 3
      - ``rx_clk0`` to ``rx_clk3``
-     - 640
+     - 641
    * - 4
      - ``ring_clk``
      - 697
    * - 5 to 11
      - ``core_clk``
-     - 1,349, or 1,350 for chains 8 and 11
+     - 1,388, or 1,389 for chains 6, 8, 10 and 11
 
 To shift the chains:
 
@@ -341,7 +343,7 @@ To shift the chains:
    ``scan_out[n]`` after as many rising edges as the chain has flops.
 
 ``make check-scan`` shifted all twelve chains through the final netlist of run
-r15 this way with every compared bit right, and every one of the 12,977 scan
+r23 this way with every compared bit right, and every one of the 12,981 scan
 flops took its scan input at every edge. The scan stage writes the chain
 order into ``build/rossland_esr/reports/scan_chains.tsv``. Only shifting is
 constrained. The constraints have no capture mode.
@@ -360,8 +362,8 @@ the loads and the derates. Use the model as follows:
   model's clock tree arcs off its clock-to-output arcs.
 - Each output has one clock-to-output arc, taken from its latest path, so an
   output can change earlier than the model shows. At ``rec_data[0]`` the flat
-  block changes 3.941 ns after the clock at the pin at ss, where the model
-  says 4.860 ns (1.447 against 1.782 ns at ff). Check hold into the
+  block changes 3.992 ns after the clock at the pin at ss, where the model
+  says 4.817 ns (1.461 against 1.736 ns at ff). Check hold into the
   point-cloud processor with the earliest figures of
   ``rossland_esr_model_check.txt``, or with the netlist and SPEF.
 
@@ -378,10 +380,10 @@ block at each corner, both without derates and with the same parasitics.
    * - Clock tree, earliest and latest
      - equal within 0.001 ns
    * - Clock to output, latest
-     - 0.016 to 0.061 ns later in the model, which drives the net's lumped
+     - 0.020 to 0.057 ns later in the model, which drives the net's lumped
        capacitance
    * - Clock to output, earliest
-     - up to 1.622 ns later in the model at ss, 0.615 ns at ff
+     - up to 1.796 ns later in the model at ss, 0.670 ns at ff
 
 SRAM model
 ----------
@@ -403,7 +405,7 @@ inputs changed, writes the views from the final database, and then reads each
 view back with the tool that consumes it. Each check prints ``PASS`` or
 ``FAIL``, and the target fails on any ``FAIL``, also when a check can't run.
 ``HANDOFF_THREADS`` (4 unless set) sets the threads of every session. On the
-r15 database the views took 4 min 6 s to write and the read-back 2 min 15 s.
+r23 database the views took 3 min 15 s to write and the read-back 1 min 39 s.
 
 .. list-table::
    :header-rows: 1
@@ -418,13 +420,13 @@ r15 database the views took 4 min 6 s to write and the read-back 2 min 15 s.
        met1 to met4 are obstructed over the whole block and met5 is not.
    * - Netlist
      - OpenSTA
-     - It links, with as many instances as the database (494,082). Only fill
+     - It links, with as many instances as the database (487,231). Only fill
        and tap cells, which have no Liberty view, stay black boxes.
    * - SPEF
      - OpenSTA, on the netlist
      - It reads without a warning, and only ties and unloaded outputs lack
-       parasitics (323 at each corner: 256 SRAM outputs that drive nothing,
-       and 67 tie cells).
+       parasitics (323 drivers at each corner in run r23, all tie cells or
+       outputs that drive nothing).
    * - SDC
      - OpenSTA, on the netlist
      - It reads without a warning, so every name matches, and it defines the
@@ -444,11 +446,9 @@ the five fails.
 What was not run
 ----------------
 
-- The views are of the final database of run r15, which is not signed off:
-  its slew, capacitance and antenna misses are in the release notes.
 - There is no typical corner view, and no timing model of ``scan_shift``.
 - The GDS is copied, not read back. Sign-off's DRC and LVS passed on it in run
-  r15.
+  r23.
 - The abstract was not placed in a chip, and the timing model was not used in
   a chip-level timing run.
 - The model check compares twelve ports at each corner, not every port.

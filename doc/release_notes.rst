@@ -1,6 +1,109 @@
 Release notes
 =============
 
+Rossland-ESR 1.1
+----------------
+
+This is release 1.1 of ``rossland_esr``. It is **signed off**: a ``make
+signoff`` from a clean checkout ended in ``SIGNOFF PASS rossland_esr``, with
+the locked limits and no open item, and the project's own checks and the
+hand-off views' read-back passed. The release commit is named in the README
+and in the commit that follows it.
+
+Contents
+~~~~~~~~
+
+The same parts as release 1.0 below, and in ``tests/formal`` the proof that
+the lane's write permission does not need its ``lane_ack`` term.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- RTL, DR17: the lane stays stopped one lane edge after its flush
+  acknowledge falls, so that a flush never ends before the fourth lane edge
+  after its reset (the lane flush check found four core-reset flushes ending
+  at the third). The bench's ``reset_core`` run sends code errors at the
+  first three lane edges after long core resets and fails on the lane of
+  release 1.0. Every lane now has 641 registers (640 before).
+- Flow: the north clock feeds over 800 um are repeated halfway, SRAM inputs
+  tied to a constant get their tie cell beside the SRAM, wires over 500 um
+  are cut by a buffer in the global-route repairs, every net is routed
+  again after each repair, and a slew ECO stage on the routed database mends
+  the last nets over the slew limit. Together these took the slew misses
+  from 2,855 pins to none and the antenna misses from 9 nets to none.
+- CI runs the RTL checks beside the flow to placement (16 minutes in run
+  c14, 19 to 31 before).
+
+Figures and verdict
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from run r23, a ``make signoff`` from a clean checkout of
+``c9701fd`` (flow ``7adb640``, RTL ``63131f8``) at 8 threads, which rebuilt
+run r22's databases byte for byte (``runs/r23-clean-checkout.rst``). The
+README's table lists every target with its figure. The main ones are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run r23
+   * - Setup, ss, ``func`` and ``scan_shift``
+     - 0
+     - +0.366 ns, the worst of both modes
+   * - Hold, every mode and corner
+     - 0
+     - +0.066 ns
+   * - ``core_clk`` insertion and skew at ss
+     - 3.8 ns, 0.7 ns
+     - 3.315 ns, 0.477 ns
+   * - ``ring_clk`` and lane clocks at ss
+     - 3.0 ns, 0.5 ns
+     - at most 2.281 ns, skew at most 0.241 ns
+   * - Gray pointer buses, spread and delay
+     - 2.0 ns, 10 ns
+     - 0.729 ns, 4.409 ns
+   * - Slew and capacitance, every corner
+     - none over
+     - none over
+   * - Antenna rule
+     - no net over
+     - none over
+   * - DRC, LVS, IR drop
+     - clean, 3%
+     - clean, 0.047%
+   * - Power, workload at tt
+     - recorded
+     - 146.4 mW
+
+Run r23 ended in ``SIGNOFF PASS rossland_esr: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record``, with its lock check passed and
+the same 14 figures in ``runs/signoff.csv`` as run r22. ``make checks``
+passed every check (clocks, Gray buses, scan shift, four-state run, lane
+flush length, utilization), and ``make handoff`` wrote every view and read
+each back. On the same database, with the clone brought to commit
+``75e32b2`` (no stage input changed), ``signoff run
+signoff/rossland_esr.toml --release`` ended in ``SIGNOFF PASS
+rossland_esr: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+its record check passing all 16 items against ``runs/signoff.csv``.
+
+Known limits
+~~~~~~~~~~~~
+
+Nothing fails. These stand, each with its reason:
+
+- Figures that rest on the SRAM are estimates, since its Liberty view is
+  typical only: the read and write paths through the SRAMs, the clock
+  arrival at their clock pins, and their share of power and IR drop.
+- The cell count (47,238 synthesized) is 24% over the plan's estimate; the
+  locked planned size (76,000) is twice the requirements' "about 38,000",
+  so no check holds the block to the smaller figure.
+- The slew ECO's rule for slow drivers rests on the three nets of this
+  database; the stage has not met a net with loads on both sides of an SRAM
+  row, nor a tie net with more than one load.
+- What the hand-off views leave out is listed in the integration notes.
+
+
 Rossland-ESR 1.0
 ----------------
 

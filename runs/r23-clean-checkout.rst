@@ -84,6 +84,21 @@ with its extraction, final 95, GDS 11, hand-off views 195 and their
 read-back 99. Sign-off took 25 minutes at 12 jobs, nearly all of it in DRC
 (1,491 s).
 
+Release bars
+------------
+
+The clone was then brought to commit ``75e32b2``, whose changes since
+``c9701fd`` touch no stage input (CI's make target, a proof under
+``tests/formal``, documents and records), and on the same database:
+
+.. code-block:: text
+
+   signoff run signoff/rossland_esr.toml -j 12 --release --out build/signoff/release
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS rossland_esr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 26 minutes. Release 1.1 rests on this run.
+
 Not checked
 -----------
 

@@ -91,21 +91,20 @@ reason:
   at the first three lane edges after such resets and fails on the earlier
   lane.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit named in `doc/release_notes.rst` and below. It is
-**not signed off**: sign-off's verdict on its database is `SIGNOFF OPEN
-rossland_esr (not signed off): 27 passed; open: antenna, electrical`, and
-`signoff run signoff/rossland_esr.toml --release` fails on those two. Its
-figures are run r15's, as the table stood at that commit; the table above
-has moved on to run r22, which is not a release. A `make signoff` from a
-clean clone gave the same verdict, with all 16 recorded figures within 2% of
-`runs/signoff.csv` as it stood then, and a final DEF and netlist identical to run r15's (run
-r15's record). Its own checks fail only in `make check-flush`, the open lane
-flush item.
+Release 1.1 is **signed off**. Its figures are run r23's, the `make
+signoff` from a clean checkout above, and on its database `signoff run
+signoff/rossland_esr.toml --release` ended in `SIGNOFF PASS rossland_esr:
+30 passed`. `doc/release_notes.rst` lists its changes since 1.0 and its
+known limits. The release commit is the one whose message begins "Release
+1.1 of rossland_esr".
 
-The release commit is 394ce80 ("Release 1.0 of rossland_esr, not signed off").
-In the clean clone, `make handoff` wrote every view and read each back.
+Release 1.0 (commit 394ce80, "Release 1.0 of rossland_esr, not signed
+off") was **not signed off**: sign-off's verdict on its database (run r15)
+was `SIGNOFF OPEN rossland_esr (not signed off): 27 passed; open: antenna,
+electrical`, and its release bars failed on those two. Its figures are in
+the release notes.
 
 ## What is closed and what is open
 
