@@ -7,8 +7,8 @@ Rossland-ESR 1.1
 This is release 1.1 of ``rossland_esr``. It is **signed off**: a ``make
 signoff`` from a clean checkout ended in ``SIGNOFF PASS rossland_esr``, with
 the locked limits and no open item, and the project's own checks and the
-hand-off views' read-back passed. The release commit is named in the README
-and in the commit that follows it.
+hand-off views' read-back passed. The release commit is ``0b78d58``
+("Release 1.1 of rossland_esr, signed off").
 
 Contents
 ~~~~~~~~

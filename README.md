@@ -97,8 +97,8 @@ Release 1.1 is **signed off**. Its figures are run r23's, the `make
 signoff` from a clean checkout above, and on its database `signoff run
 signoff/rossland_esr.toml --release` ended in `SIGNOFF PASS rossland_esr:
 30 passed`. `doc/release_notes.rst` lists its changes since 1.0 and its
-known limits. The release commit is the one whose message begins "Release
-1.1 of rossland_esr".
+known limits. The release commit is 0b78d58 ("Release 1.1 of rossland_esr,
+signed off").
 
 Release 1.0 (commit 394ce80, "Release 1.0 of rossland_esr, not signed
 off") was **not signed off**: sign-off's verdict on its database (run r15)
