@@ -131,7 +131,8 @@ Open:
 - CI took 19 to 31 minutes (runs c05 to c13) with its parts one after
   another; with the RTL checks beside the flow to placement it took 16
   minutes (run c14, flow at 4 threads, on a machine shared with another
-  flow run), under the 20 aimed at. Global placement and its repair are
+  flow run) and 15 minutes (run c15 on 7657c24, default threads), under the
+  20 aimed at. Global placement and its repair are
   most of it, so a slower machine can still pass 20.
 
 ## Using it
