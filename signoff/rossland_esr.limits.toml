@@ -23,7 +23,9 @@ top_layer = "met4"
 top_supply_layer = "met5"
 
 [power]
-macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0 }
+# The specification assumes 5 mW per SRAM at 80 MHz. The SRAM's typical
+# Liberty view already gives 4.44 mW on the workload, and this adds the rest.
+macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 0.56 }
 
 [timing]
 max_delay_ns = 10.0
