@@ -57,6 +57,13 @@ foreach lane {0 1 2 3} {
     # Drop their hold check, as these levels are sampled asynchronously
     set_false_path -hold -to $pins
 
+    set pins [get_pins $unit/u_idle_level_sync/stage1*/D]
+    # In scan shift these D pins are never captured (make check-scan)
+    # Bound the idle level into the lane, so that its bits stay close
+    set_max_delay 10 -ignore_clock_latency -to $pins
+    # Drop its hold check, as the level is sampled asynchronously
+    set_false_path -hold -to $pins
+
     set pins [get_pins $unit/u_overflow_sync/stage1*/D]
     # In scan shift these D pins are never captured (make check-scan)
     # Bound the overflow toggle into the core
@@ -75,17 +82,6 @@ foreach lane {0 1 2 3} {
     # Drop their hold check, as a word is never read while it is written
     set_false_path -hold -from $words -to $head
 }
-
-# The idle level is static data from the configuration copy into every lane.
-# The exceptions end at the lanes' cells, so that the scan chain links out of
-# these flops, which stay in the core, keep their checks in scan shift.
-set idle_level [get_cells {u_ring/copy[190]* u_ring/copy[191]* u_ring/copy[192]* u_ring/copy[193]* u_ring/copy[194]*}]
-set lane_cells [get_cells {g_lane[*].u_lane/*}]
-# In scan shift these paths end at functional D pins, never captured (make check-scan)
-# Bound the idle level into the lanes, where it changes only on a ring update
-set_max_delay 10 -ignore_clock_latency -from $idle_level -to $lane_cells
-# Drop its hold check, as the lanes sample it asynchronously
-set_false_path -hold -from $idle_level -to $lane_cells
 
 # Ring crossings
 set pins [get_pins "u_ring/u_cfg_req_sync/stage1*/D u_ring/u_stat_req_sync/stage1*/D"]

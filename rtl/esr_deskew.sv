@@ -45,9 +45,13 @@ module esr_deskew (
   logic [3:0]      at_marker;
   logic            shot_current;
   logic [5:0]      shot_tag;
+  logic [5:0]      next_tag;
+  logic [3:0]      next_marker;
 
   // Shot boundary
   logic            boundary;
+  logic [3:0][5:0] tag_after;
+  logic [3:0]      ahead;
   logic [3:0]      first_candidate;
   logic [3:0][5:0] candidate_tag;
   logic [5:0]      new_tag;
@@ -58,6 +62,7 @@ module esr_deskew (
   logic            crowded;
   logic            crowded_live;
   logic [3:0]      excuse;
+  logic            none_left;
 
   // Word-step round
   logic [3:0]      round_mask;
@@ -88,8 +93,11 @@ module esr_deskew (
   assign waiting = ~off & ~live;
 
   // A waiting lane stops at a marker of another shot and discards the rest
+  assign next_tag = shot_tag + 6'd1;
+
   for (genvar k = 0; k < 4; k++) begin : g_wait
     assign new_marker[k] = is_marker[k] && (!shot_current || marker_tag[k] != shot_tag);
+    assign next_marker[k] = is_marker[k] && shot_current && marker_tag[k] == next_tag;
   end
 
   assign discard = waiting & head_valid & ~new_marker;
@@ -100,8 +108,27 @@ module esr_deskew (
   assign at_marker = (live_now & is_marker) | (waiting & new_marker);
   assign boundary = |candidate && (candidate & ~at_marker) == 4'b0000;
 
-  // Take the tag of the lowest-numbered candidate
-  assign first_candidate = candidate & ~below(candidate[2:0]);
+  // Hold back a candidate whose marker is one shot after another candidate's.
+  // It keeps its marker through the boundary and joins at the next one, so
+  // that a lane within the skew allowance that stopped at the following
+  // shot's marker is not thrown a shot further on.
+  for (genvar k = 0; k < 4; k++) begin : g_ahead
+    assign tag_after[k] = marker_tag[k] + 6'd1;
+  end
+
+  always_comb begin
+    ahead = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && candidate[j] && marker_tag[k] == tag_after[j]) begin
+          ahead[k] = candidate[k];
+        end
+      end
+    end
+  end
+
+  // Take the tag of the lowest-numbered candidate that is not held back
+  assign first_candidate = (candidate & ~ahead) & ~below(candidate[2:0] & ~ahead[2:0]);
 
   for (genvar k = 0; k < 4; k++) begin : g_tag
     assign candidate_tag[k] = {6{first_candidate[k]}} & marker_tag[k];
@@ -114,11 +141,12 @@ module esr_deskew (
   end
 
   // Excuse an empty candidate while another holds nine words or more. In a
-  // shot a live lane is judged against the live lanes alone, because a
-  // waiting lane that ran ahead to its next marker must not excuse them.
-  // Every candidate counts once all live lanes wait at their markers; a
-  // waiting lane is judged only then, since the backlog of a held-up boundary
-  // would otherwise excuse it again at once.
+  // shot a live lane is judged against the live lanes and the lanes that
+  // wait at the next shot's marker, excused or not, but not against a lane
+  // at a marker of any other tag, which has run beyond its skew. Every
+  // candidate counts once all live lanes wait at their markers; a waiting
+  // lane is judged only then, since the backlog of a held-up boundary would
+  // otherwise excuse it again at once.
   assign boundary_pending = (live_now & ~is_marker) == 4'b0000;
 
   always_comb begin
@@ -126,13 +154,17 @@ module esr_deskew (
     crowded_live = 1'b0;
     for (int k = 0; k < 4; k++) begin
       crowded = crowded | (candidate[k] && head_words[k] >= 5'd9);
-      crowded_live = crowded_live | (live_now[k] && head_words[k] >= 5'd9);
+      crowded_live = crowded_live | ((live_now[k] || waiting[k] && next_marker[k]) && head_words[k] >= 5'd9);
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_excuse
     assign excuse[k] = candidate[k] && head_words[k] == 5'd0 && (boundary_pending ? crowded : live_now[k] && crowded_live);
   end
+
+  // Lift the other excuses when no candidate would be left, since only a
+  // boundary lifts them otherwise and it needs a candidate
+  assign none_left = (candidate & ~excuse) == 4'b0000;
 
   // Start a round once every live lane shows a word
   assign step = live_now & head_valid & ~is_marker;
@@ -153,7 +185,7 @@ module esr_deskew (
 
   assign merged_word = lane_event[0] | lane_event[1] | lane_event[2] | lane_event[3];
 
-  assign pop = round_pop | ({4{boundary}} & candidate) | discard | drain;
+  assign pop = round_pop | ({4{boundary}} & candidate & ~ahead) | discard | drain;
 
   // Lane states
   always_ff @(posedge clk or negedge rst_n) begin
@@ -176,6 +208,8 @@ module esr_deskew (
 
       if (boundary) begin
         excused <= '0;
+      end else if (none_left) begin
+        excused <= excuse;
       end else begin
         excused <= excused | excuse;
       end
@@ -206,7 +240,7 @@ module esr_deskew (
       tag_mismatch <= |(first_event & ~tag_match);
       code_error <= (round_pop | discard) & is_error;
       align_drop <= discard & is_event;
-      misalign <= excuse | ({4{boundary}} & candidate & ~joins);
+      misalign <= excuse | ({4{boundary}} & candidate & ~joins & ~ahead);
     end
   end
 

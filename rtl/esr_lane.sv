@@ -19,6 +19,10 @@ module esr_lane (
 
   localparam logic [35:0] IDLE_WORD = {4'b1111, 32'hBCBC_BCBC};
 
+  // Idles are kept below this level whatever the configured level, because
+  // below it a lane within its skew allowance could run empty in word step
+  localparam logic [4:0] IDLE_FLOOR = 5'd12;
+
   function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -38,6 +42,8 @@ module esr_lane (
   logic [4:0]        write_bin;
   logic [4:0]        write_gray;
   logic [4:0]        read_gray_lane;
+  logic [4:0]        idle_level_lane;
+  logic              keep_idle;
   logic [4:0]        lane_level;
   logic              lane_req;
   logic              lane_ack;
@@ -94,12 +100,21 @@ module esr_lane (
     .q   (core_ack_lane)
   );
 
+  // Bring the idle level over. A value torn while it changes lasts one edge
+  // and only decides whether an idle is kept.
+  esr_sync #(.WIDTH(5)) u_idle_level_sync (
+    .clk (rx_clk),
+    .d   (idle_level),
+    .q   (idle_level_lane)
+  );
+
   // Decide the write
   assign in_idle = in_word == IDLE_WORD;
   assign lane_level = write_bin - to_binary(read_gray_lane);
   assign buffer_full = lane_level[4];
   assign write_allowed = !(lane_req || lane_ack || lane_ack_held || core_req_lane || core_ack_lane);
-  assign write_wanted = write_allowed && (!in_idle || lane_level < idle_level);
+  assign keep_idle = lane_level < IDLE_FLOOR || lane_level < idle_level_lane;
+  assign write_wanted = write_allowed && (!in_idle || keep_idle);
   assign write = write_wanted && !buffer_full;
 
   // The lane clears its pointer while the core is flushing, or for its own

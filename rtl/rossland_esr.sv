@@ -170,7 +170,10 @@ module rossland_esr #(
       .clk_out  (lane_clk)
     );
 
-    esr_reset_sync u_rx_rst (
+    // Sample the lane reset on its assertion too, so that the write side
+    // stops at a clock edge. Asserted at once, it could tear the write
+    // decision between the pointers and the entry gates.
+    esr_reset_sync_full u_rx_rst (
       .clk       (lane_clk),
       .rst_n_in  (rx_rst_n[k]),
       .test_mode (test_mode),

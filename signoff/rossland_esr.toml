@@ -85,9 +85,10 @@ to = ["u_ring.shadow"]
 reason = "Status snapshot, held from its acknowledge until the core sees the next request, and loaded into the ring shadow after the synchronized acknowledge toggle changes"
 
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["u_ring.copy[190]", "u_ring.copy[191]", "u_ring.copy[192]", "u_ring.copy[193]", "u_ring.copy[194]"]
-reason = "Idle level from the core configuration copy into the lane domains. It changes only on a ring update, and a comparison made while it changes only decides whether an idle word is kept."
+to = ["g_lane[*].u_lane.u_idle_level_sync.stage1"]
+reason = "Idle level from the core configuration copy into a two-flop synchronizer in each lane. A value torn while it changes lasts one lane edge and only decides whether an idle is kept."
 
 [[crossing]]
 scheme = "other"
