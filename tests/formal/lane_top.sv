@@ -27,7 +27,7 @@ module lane_top (
   wire [43:0] seen;
   wire        covered;
 
-  esr_reset_sync u_rx_rst (
+  esr_reset_sync_full u_rx_rst (
     .clk       (rx_clk),
     .rst_n_in  (rx_rst_n),
     .test_mode (1'b0),

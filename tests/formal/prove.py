@@ -144,14 +144,14 @@ zinit -all"""
 def lane_ack(folder, fault):
     probe = [LANE_PORT, LANE_COVERED] + ([LANE_FAULT] if fault else [])
     files = [copy_module("esr_lane.sv", "esr_lane_probe", probe, folder / "lane_probe.sv")]
-    for name in ("esr_sync.sv", "esr_reset_sync.sv", "esr_clock_gate.sv"):
+    for name in ("esr_sync.sv", "esr_reset_sync.sv", "esr_reset_sync_full.sv", "esr_clock_gate.sv"):
         files.append(folder / name)
         shutil.copy(RTL / name, files[-1])
     for name in ("clock_gate_cell.sv", "lane_top.sv"):
         files.append(folder / name)
         shutil.copy(HERE / name, files[-1])
     sources = " ".join(path.name for path in files if path.name != "lane_top.sv")
-    script = f"""read_slang --top esr_lane_probe --top esr_reset_sync --single-unit --ignore-assertions {sources}
+    script = f"""read_slang --top esr_lane_probe --top esr_reset_sync --top esr_reset_sync_full --single-unit --ignore-assertions {sources}
 read_verilog -formal lane_top.sv
 hierarchy -top lane_top
 proc
