@@ -295,9 +295,10 @@ A reset of one domain alone is allowed at any time.
      - Asserts at once and releases at the second edge. The record unit and
        the core status counters take it synchronized on both edges.
    * - ``rx_rst_nk``
-     - 2 ``rx_clkk`` cycles
-     - Asserts at once and releases at the second edge, then flushes the
-       lane buffer. The lane joins at its first shot marker after the flush.
+     - 2 ``rx_clkk`` cycles, with ``rx_clkk`` running
+     - Synchronized on both edges. The flush of the lane buffer starts at the
+       second ``rx_clkk`` edge after the pin falls, and the lane joins at its
+       first shot marker after the flush.
    * - ``ring_rst_n``
      - 3 ``ring_clk`` cycles
      - Synchronized on both edges. The first ring command taken is the one

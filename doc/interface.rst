@@ -168,7 +168,8 @@ The front end sends each lane's events of a shot in non-decreasing time order
 after that lane's marker of the shot. It also keeps to the send-order
 condition: no event is later in time than an event sent two or more word
 slots after it on any lane. With the word-step merge below, this bounds every
-event to at most seven places late at the sorter.
+event to at most seven places late at the sorter. The shot tag counts up by
+one per shot, modulo 64.
 
 Receive path
 ------------
@@ -181,8 +182,9 @@ buffer. An event, a marker and a code error are always written while the
 buffer has room. A code error is kept as a placeholder, so that it still
 takes its word slot in the deskew. An idle is written only while the buffer,
 as the lane side sees it, holds fewer words than the configured idle level
-(``idle_level``, 12 after power-up). A word that finds the buffer full is
-dropped and counted as a lane overflow.
+(``idle_level``, 12 after power-up) or fewer than 12, whichever is larger. The
+lane takes ``idle_level`` through a two-flop synchronizer on ``rx_clkk``. A
+word that finds the buffer full is dropped and counted as a lane overflow.
 
 Deskew and merge
 ~~~~~~~~~~~~~~~~
@@ -196,20 +198,22 @@ The core keeps each lane in one of three states.
      - Meaning
      - What the core does with the lane's words
    * - off
-     - Lane disabled by ``lane_enable``, or its buffer is being flushed after a reset
+     - Lane disabled by ``lane_enable``, or the core's side of a flush of its
+       buffer is in progress
      - A disabled lane's words are discarded without a count
    * - waiting
      - Not part of the current shot
      - Words are discarded, events counted as out-of-alignment drops, until
        a marker whose tag differs from the current shot's tag reaches the
-       head, where the lane stops and waits
+       head, where the lane stops and waits. While no shot is current the
+       lane stops at any marker.
    * - live
      - Part of the current shot
      - Words are taken in word step
 
-A lane becomes waiting when it is enabled, when its flush ends, and when it is
-left out of a shot. After a core reset every lane is waiting and no shot is
-current.
+A lane becomes waiting when it is enabled, when the core's side of its flush
+ends, and when it is left out of a shot. After a core reset every lane is
+waiting and no shot is current.
 
 **Word step.** While a shot is current, a round takes exactly one word from
 every live lane whose head is not a marker, and only when every live lane
@@ -221,27 +225,49 @@ shot tag differs from the current shot's is dropped and counted as a tag
 mismatch.
 
 **Shot boundary.** The candidates are the live lanes and the waiting lanes
-that are not excused. When every candidate shows a marker at its head, and
-there is at least one candidate, the markers are popped together. The new
-shot's tag is the tag of the lowest-numbered candidate. Candidates with that
-tag become live, and other candidates become waiting and count one
-misalignment each. Excused lanes stay waiting and lose their excuse. The
-boundary sends a shot token down the pipeline in place of an event.
+that are not excused. A boundary is made when every candidate shows a marker
+at its head and there is at least one candidate. A candidate whose marker tag
+is one more (modulo 64) than another candidate's is ahead. It keeps its
+marker, counts no misalignment and is waiting after the boundary, so it
+normally joins at the next one. The new shot's tag is the tag of the
+lowest-numbered candidate that is not ahead. The candidates that are not ahead
+pop their markers together. Those with the new tag become live, and the others
+become waiting and count one misalignment each. Excused lanes stay waiting and
+lose their excuse. The boundary sends a shot token down the pipeline in place
+of an event.
 
-**Eight-word rule.** A candidate that holds no word while another candidate
-holds nine words or more (head included, as the core sees them) is excused for
-the rest of the current shot, counts one misalignment, and, if it was live,
-becomes waiting. In a shot, a live lane is judged against the live lanes
-alone, so a waiting lane that has run ahead to its next marker can't excuse
-them. Once every live lane waits at its marker, every candidate counts, and a
-waiting lane is judged only then, so that the backlog left by a boundary that
-was held up never excuses a lane that has just rejoined. A lane whose clock stops
-therefore holds up the others by at most eight words at a time, and only its
-own events are lost.
+The deskew uses the order of the shot tags only to recognise a marker of the
+next shot. With tags in another order, every candidate that does not join
+pops its marker and counts a misalignment, unless its tag happens to be one
+more than another candidate's.
 
-The idle level of 12 lies above six words of skew, the three words of pointer
-lag and the nine words that a held-up boundary can leave, so idles are dropped
-only when a lane runs beyond its skew allowance.
+**Eight-word rule.** A lane's words are counted as the core sees them, head
+included. While some live lane does not show a marker, only live lanes are
+judged. A live lane that holds no word is then excused when another live lane
+holds nine words or more, or when a waiting lane whose head is a marker of the
+next shot (the current tag plus one, modulo 64) does, whether that lane is
+excused or not. Once every live lane waits at its marker, or no lane is live,
+every candidate is judged, and a candidate that holds no word is excused when
+another candidate holds nine words or more. A waiting lane is judged only
+then, so that the backlog left by a boundary that was held up never excuses a
+lane that has just rejoined.
+
+An excused lane counts one misalignment, becomes waiting if it was live, and
+stays excused until the next boundary or until its excuse is lifted. If the
+excuses made at one edge would leave no candidate, every earlier excuse is
+lifted at that edge, and the lanes excused earlier become candidates again to
+form the next boundary. The
+same holds when a ``lane_enable`` update disables the last candidate.
+
+A lane whose clock stops therefore holds up the others by at most eight words,
+also when it is the only live lane, and only its own events are lost. A lane
+within six words of skew, in either direction, rejoins at its next marker
+when it is enabled or when its flush ends, for shots of any length.
+
+The floor of 12 on the idle level lies above six words of skew, the three
+words of pointer lag and the nine words that a held-up boundary can leave, so
+idles are dropped only when a lane runs beyond its skew allowance. Any
+``idle_level`` from 0 to 31 keeps every event while the lanes are in step.
 
 Filing
 ~~~~~~
@@ -274,10 +300,10 @@ stream, whatever the ring does meanwhile.
 An eight-entry insertion sorter restores time order within a stream. It
 passes on the earliest of its eight entries and the new event, so an event
 that arrives up to eight places after its sorted place is still put in order;
-the send-order condition keeps every event within seven. An event whose time
-is below the last time passed on is passed on at once, in arrival order, and
-counted as an order fault. Such an event does not move the last time passed
-on.
+the send-order condition keeps every event within seven. Events of equal time
+leave in arrival order. An event whose time is below the last time passed on
+is passed on at once, in arrival order, and counted as an order fault. Such an
+event does not move the last time passed on.
 
 The correlator keeps a window of the last ``WINDOW`` events of the stream,
 the new event not included. For an event at time t it counts the window
@@ -443,7 +469,8 @@ and the capture reads it in one cycle.
    * - [194:190]
      - ``idle_level``
      - 12
-     - Idles are kept while a lane buffer holds fewer words
+     - Idles are kept while a lane buffer holds fewer words than this level
+       or fewer than 12. Values 0 to 12 all act as 12.
 
 .. list-table:: Status part, segment[343:195]
    :header-rows: 1
@@ -489,8 +516,9 @@ and the capture reads it in one cycle.
      - 1
 
 Every counter saturates at all ones. The core counters clear on a core
-reset and the ignored-update counter on a ring reset. Late drops add the
-number of events dropped; the other counters add one for each case.
+reset and the ignored-update counter on a ring reset. Late drops add the late
+drops of every summary sent, so a lost shot's events count only as the lost
+shot. The other counters add one for each case.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -514,7 +542,7 @@ copy's fields take effect as follows.
    * - ``lane_enable``
      - at once in the deskew; a lane that is enabled rejoins at its next marker
    * - ``idle_level``
-     - at once in the lanes
+     - in the lanes within three ``rx_clkk`` cycles
 
 A ring update therefore never changes a shot in progress: every shot is filed
 and scored under one configuration.
@@ -536,7 +564,7 @@ Resets
      - Read pointers (cleared by the flush), configuration copy (reloaded at
        the end of the reset), handshake toggles
    * - ``rx_rst_nk``
-     - 2 ``rx_clkk`` cycles
+     - 2 ``rx_clkk`` cycles, with ``rx_clkk`` running
      - Nothing directly; it starts the flush of lane k, which discards the
        lane's words until it ends
      - Write pointer (cleared by the flush), buffer contents
@@ -557,20 +585,32 @@ Resets
 **Lane flush.** A lane reset or a core reset flushes every lane buffer that it
 touches. The side that is reset raises a request and stops, the other side
 stops, clears its own pointer and acknowledges, and the requester clears its
-pointer and drops the request once its own reset has ended. A lane is off
-while any flush of it is in progress and waiting after it. Words that arrive
-at a lane before its flush ends are discarded, and a flush never ends
-before the fourth ``rx_clkk`` edge after its reset ends. With both clocks
-running, a flush ends within sixteen ``rx_clkk`` cycles after the later reset
-ends; a reset that is asserted again while a flush returns costs a second
-handshake. A lane
-whose clock is stopped stays off, and the other lanes go on.
+pointer and drops the request once its own reset has ended. ``rx_rst_nk`` is
+sampled by ``rx_clkk`` at assertion and at release, so the flush of a lane
+reset starts at the second ``rx_clkk`` edge after the pin falls, and a lane
+reset is not seen while the lane clock is stopped.
+
+A lane is off while the core's side of any flush of it is in progress. The
+deskew takes the lane back as waiting up to three ``rx_clkk`` cycles before
+its flush ends, so a boundary in that time can excuse it. Such a boundary
+waits for the lane, holds the other lanes up by at most eight words and
+excuses the lane with one misalignment. No other lane loses an event, and the
+lane still rejoins at its first marker after the flush.
+
+Words that arrive at a lane before its flush ends are discarded, and a flush
+never ends before the fourth ``rx_clkk`` edge after its reset ends. With both
+clocks running, a flush ends within sixteen ``rx_clkk`` cycles after the later
+reset ends; a reset that is asserted again while a flush returns costs a
+second handshake. A flush of a lane whose clock is stopped does not end, so
+the lane stays off, and the other lanes go on.
 
 **Record port.** ``core_rst_n`` is synchronized to ``core_clk`` on assertion
 too for the record unit. ``rec_valid``, ``rec_data`` and the record buffers
 work normally until the edge at which that synchronized reset clears them, so a
-record taken at any edge is whole and taken once. While the core is in reset
-``rec_valid`` is 0 and ``rec_ready`` is ignored.
+record taken at any edge is whole and taken once. From that edge until the
+reset ends ``rec_valid`` is 0 and ``rec_ready`` is ignored. At power-on
+``rec_valid`` can be 1 at the first two ``core_clk`` edges of the reset, so
+hold ``rec_ready`` low until then.
 
 **Ring.** ``ring_rst_n`` is synchronized to ``ring_clk`` on assertion and on
 release, so that an update either completes whole or does not start. While the
@@ -603,7 +643,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Capture against a shift in the same cycle
      - Capture wins; the shift in the next cycle moves the captured value
    * - Update against capture or shift in the same cycle
-     - The update copies the segment as it was before that edge
+     - The update copies the segment as it was before that edge, and a
+       capture loads the configuration register as it was before that edge
    * - Status refresh against a capture
      - The capture takes the last whole snapshot; a snapshot is never torn
    * - Core reset against a record transfer
@@ -618,5 +659,12 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - No transfer is started by a reset; after a core reset the core copy is
        reloaded from the ring configuration register
    * - Lane reset against the shot boundary
-     - The lane is off, the other lanes form the boundary without it, and it
-       rejoins at its first marker after the flush
+     - While the core's side of the flush is in progress the lane is off and
+       the other lanes form the boundary without it. For up to three
+       ``rx_clkk`` cycles before the flush ends the lane is waiting, so a
+       boundary in that time waits for it, holds the other lanes up by at most
+       eight words and excuses it with one misalignment. No other lane loses
+       an event, and the lane rejoins at its first marker after the flush.
+   * - ``idle_level`` update against a lane write
+     - The lane's synchronizer may show a mix of the old and new levels for
+       one ``rx_clkk`` edge, which only decides whether an idle is kept

@@ -43,9 +43,13 @@ ff_n40C_1v95. In ``scan_shift`` every domain runs on the ``core_clk`` pin at
 50 ns.
 
 Each domain has a reset synchronizer. Those of the core (except the record
-unit) and of the lanes assert asynchronously and release on the second clock
-edge. The record unit and the ring use a reset that is synchronized on both
-edges, so that a record or an update is never cut by an asynchronous clear.
+unit and the status counters) and of the ring configuration register assert
+asynchronously and release on the second clock edge. The record unit, the
+core status counters, the lanes and the ring use a reset that is synchronized
+on both edges, so that a record, a status snapshot, a lane write or an update
+is never cut by an asynchronous clear. A lane reset therefore starts its flush
+at the second ``rx_clk`` edge after the pin falls, and only while the lane
+clock runs.
 The ring configuration register is cleared only when ``core_rst_n`` and
 ``ring_rst_n`` are low together, which is the power-on case. In
 ``scan_shift`` every reset synchronizer passes its pin straight through.
@@ -69,7 +73,8 @@ by a core reset. Each side has a request and an acknowledge level.
      - Rule
    * - ``lane_req``
      - lane
-     - Set at once by the lane reset. Cleared at an edge after the lane reset
+     - Set by the synchronized lane reset, at the second ``rx_clk`` edge
+       after the pin falls. Cleared at an edge after the lane reset
        has ended, once the core's acknowledge is seen and the write pointer
        and the overflow toggle are 0.
    * - ``core_ack``
@@ -135,9 +140,9 @@ The Murphi models (see the models document) settled these points.
   while the core kept its read pointer at 1, so the core saw 31 words, read
   stale entries, and excused two lanes, whose events of the next shot were
   lost. The request now waits for the old acknowledge to fall.
-- The lane request is still set at once by the lane reset. The lane can take
-  the old core acknowledge in the same way, but in that window the lane has
-  written nothing and the core has read nothing, so both pointers stay 0
+- The lane request is still set by the lane reset without that wait. The lane
+  can take the old core acknowledge in the same way, but in that window the
+  lane has written nothing and the core has read nothing, so both pointers stay 0
   (bench run ``reset_lane``). The message model checks the stricter rule on
   both sides.
 
@@ -224,8 +229,8 @@ and ``g_pipe`` blocks).
    * - ``esr_lane``
      - 4
      - Input register, classifier, 16 x 36 buffer with one clock gate per
-       entry, Gray pointers and their synchronizers, flush handshakes, head
-       register
+       entry, Gray pointers and their synchronizers, idle-level synchronizer,
+       flush handshakes, head register
    * - ``esr_deskew``
      - 1
      - Lane states, word-step rounds, shot boundary, merge, tag check
@@ -263,10 +268,10 @@ and ``g_pipe`` blocks).
      - many
      - Two-flop synchronizer, no reset
    * - ``esr_reset_sync``
-     - 6
+     - 2 (core, ring configuration register)
      - Reset synchronizer, asynchronous assertion, with the scan bypass
    * - ``esr_reset_sync_full``
-     - 3 (record unit, ring, core status)
+     - 7 (record unit, core status, lanes, ring)
      - Reset synchronizer on both edges, with the scan bypass
    * - ``esr_clock_gate``
      - 64
@@ -315,8 +320,9 @@ lane, zone or pipe index first.
    * - ``idle_level``
      - in
      - 5
-     - core, static
-     - From the configuration copy
+     - core
+     - From the configuration copy, taken into the lane domain by a two-flop
+       synchronizer
    * - ``head_valid``, ``head_word``
      - out
      - 1, 36
