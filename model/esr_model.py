@@ -305,6 +305,8 @@ class Variant:
     round_overlap: bool = False
     ring_reset_edges: int = 1   # ring edges after ring_rst_n falls at which commands still act
     reset_aborts: bool = False  # a ring reset cuts a transfer that has not reached the core copy
+    idle_sync_edges: int = 3    # lane edges from the core copy to the idle level that the lane uses
+    reset_edges: int = 2        # lane edge after rx_rst_nk falls at which the flush starts
 
 
 VARIANTS = [
@@ -312,7 +314,7 @@ VARIANTS = [
     Variant(capture_edges=2, core_lag=8, lane_lag=3, flush_edges=12, config_cycles=26, window=12, hold=8,
             ring_reset_edges=0, reset_aborts=True),
     Variant(capture_edges=1, core_lag=2, lane_lag=2, flush_edges=3, config_cycles=2, window=24, hold=7,
-            round_overlap=True, ring_reset_edges=2),
+            round_overlap=True, ring_reset_edges=2, idle_sync_edges=2),
     Variant(capture_edges=2, core_lag=5, lane_lag=3, flush_edges=12, config_cycles=6, window=16, hold=8),
 ]
 
@@ -575,6 +577,13 @@ class Core:
         self.reset_cycles = []
         self.live_log = []
 
+    def sampled_reset(self, lane, start, end):
+        """A lane reset as the lane's flush sees it: from the edge that samples its assertion to its release."""
+        edges = self.lanes[lane].edges
+        index = bisect.bisect_right(edges, start) + self.variant.reset_edges - 1
+        begin = edges[index] if index < len(edges) else math.inf
+        return begin, max(end, begin)
+
     def config_changes(self):
         """(ps at the core copy, config index) of every update that the ring takes."""
         ring_phase, ring_period = self.case.ring_clock()
@@ -612,8 +621,11 @@ class Core:
                         together or any(low < end and start < high for low, high in rings))
                        for start, end, together in self.timeline.core_resets]
         queues = [collections.deque(timing.arrivals) for timing in self.lanes]
-        lane_resets = [sorted(timing.resets + self.timeline.lane_resets[number])
+        lane_resets = [sorted(self.sampled_reset(number, start, end)
+                              for start, end in timing.resets + self.timeline.lane_resets[number])
                        for number, timing in enumerate(self.lanes)]
+        # Idle level as the core copy held it from each time on; each lane takes it through its synchronizer
+        idle_levels = [(-1.0, copy.idle_level)]
         current = None              # shot being written, or None when no shot is current
         busy_until = 0
         merging = collections.deque()
@@ -628,6 +640,8 @@ class Core:
             while copies and copies[0][0] <= now:
                 copy_index = copies.popleft()[1]
                 copy = case.config(copy_index)
+            if copy.idle_level != idle_levels[-1][1]:
+                idle_levels.append((now, copy.idle_level))
 
             # Core reset
             active = [entry for entry in core_resets if entry[0] <= cycle < entry[1]]
@@ -675,7 +689,9 @@ class Core:
                     in_head = in_head or bool(lane.buffer) and lane.buffer[0][0] <= seen / CORE_PS
                     held = lane.writes - reads_seen - int(in_head)
                     if kind == IDLE:
-                        if held >= min(copy.idle_level, 16):
+                        synced = write_ps - variant.idle_sync_edges * lane_period[number]
+                        level = idle_levels[bisect.bisect_right(idle_levels, (synced, 99)) - 1][1]
+                        if held >= min(max(level, 12), 16):
                             continue
                     elif held >= 16:
                         self.counters.add(f"lane_overflows{number}", cycle)
@@ -709,22 +725,37 @@ class Core:
                     pop(number)
                     held[number] -= 1
 
-            # Eight-word rule; a waiting lane is judged only while every live lane waits at its marker
+            # Eight-word rule
+            def shows_marker(number):
+                return held[number] and lanes[number].buffer[0][3] == MARKER
+
+            def head_tag(number):
+                return lanes[number].buffer[0][2] & 63
+
             candidates = [number for number, lane in enumerate(lanes)
                           if lane.state == "live" or (lane.state == "waiting" and not lane.excused)]
-            live_at_marker = all(held[number] and lanes[number].buffer[0][3] == MARKER
-                                 for number, lane in enumerate(lanes) if lane.state == "live")
-            # In a shot a live lane is judged against the live lanes alone
-            crowded = any(held[number] >= 9 for number in candidates)
-            crowded_live = any(held[number] >= 9 for number in candidates if lanes[number].state == "live")
-            for number in candidates:
-                if held[number] != 0:
-                    continue
-                if (crowded if live_at_marker else lanes[number].state == "live" and crowded_live):
-                    lanes[number].excused = True
-                    lanes[number].state = "waiting"
-                    self.counters.add("misalignments", cycle)
+            live = [number for number, lane in enumerate(lanes) if lane.state == "live"]
+            excused = []
+            if not all(shows_marker(number) for number in live):
+                # In a shot only live lanes are judged, by the live lanes and the lanes at the next shot's marker
+                following = [number for number, lane in enumerate(lanes) if lane.state == "waiting"
+                             and shows_marker(number) and head_tag(number) == (current.tag + 1) % 64]
+                crowded = any(held[number] >= 9 for number in live + following)
+                excused = [number for number in live if not held[number] and crowded]
+            elif any(held[number] >= 9 for number in candidates):
+                excused = [number for number in candidates if not held[number]]
+            for number in excused:
+                lanes[number].excused = True
+                lanes[number].state = "waiting"
+                self.counters.add("misalignments", cycle)
             candidates = [number for number in candidates if not lanes[number].excused]
+
+            # Lift the older excuses when none of the lanes is left to form a boundary
+            if not candidates:
+                for number, lane in enumerate(lanes):
+                    if lane.excused and number not in excused:
+                        lane.excused = False
+                        candidates.append(number)
 
             # Waiting lanes drop words up to a marker of another shot
             for number, lane in enumerate(lanes):
@@ -748,14 +779,21 @@ class Core:
             if cycle >= busy_until and not merging:
                 heads = {number: lanes[number].buffer[0] for number in candidates if held[number]}
                 if candidates and all(number in heads and heads[number][3] == MARKER for number in candidates):
-                    tag = heads[candidates[0]][2] & 63
-                    for number in candidates:
+                    # A lane at the marker after the others' keeps it and joins at the next boundary
+                    tags = {number: heads[number][2] & 63 for number in candidates}
+                    ahead = [number for number in candidates
+                             if any(tags[number] == (tags[other] + 1) % 64 for other in candidates)]
+                    joining = [number for number in candidates if number not in ahead]
+                    tag = tags[joining[0]]
+                    for number in joining:
                         pop(number)
-                        if heads[number][2] & 63 == tag:
+                        if tags[number] == tag:
                             lanes[number].state = "live"
                         else:
                             lanes[number].state = "waiting"
                             self.counters.add("misalignments", cycle)
+                    for number in ahead:
+                        lanes[number].state = "waiting"
                     for lane in lanes:
                         if lane.state == "waiting" and lane.excused:
                             lane.excused = False

@@ -124,6 +124,7 @@ class Builder:
         self.options = 0
         self.checks = []
         self.next_tag = first_tag
+        self.first_tag = first_tag
         self.next_flag = 1
         self.shot_tags = []
         self.intent = []
@@ -134,6 +135,8 @@ class Builder:
         self.timed = 0
         self.streak = 0
         self.sweep = False
+        # Shots that the flush after a core reset may leave out, depending on its length
+        self.unsettled = set()
 
     # Lane programs
 
@@ -185,9 +188,10 @@ class Builder:
         return value
 
     def tag(self):
-        value = self.next_tag
+        """Shot tags count up modulo 64, as the front end sends them, and each is used once in a run."""
+        value = self.next_tag % 64
         self.next_tag += 1
-        assert value < 64, f"{self.name}: more than 63 shots"
+        assert self.next_tag - self.first_tag <= 64, f"{self.name}: more than 64 shots"
         return value
 
     def lane_time(self, lane):
@@ -398,8 +402,14 @@ class Builder:
     def finish(self):
         case = model.Case(self.memory(), self.name)
         table, cores, tags = model.expectations(case)
-        for index, other in enumerate(tags[1:], 1):
-            assert other == tags[0], f"{self.name}: variant {index} forms other shots: {other} against {tags[0]}"
+        settled = [[tag for tag in found if tag not in self.unsettled] for found in tags]
+        for index, other in enumerate(settled[1:], 1):
+            assert other == settled[0], f"{self.name}: variant {index} forms other shots: {other} against {settled[0]}"
+        # Number the shots over every variant, in the order in which their tags were given out
+        if self.unsettled:
+            order = sorted({tag for found in tags for tag in found}, key=lambda tag: (tag - self.first_tag) % 64)
+            for (_, tag), expected in table.items():
+                expected.shot_index = order.index(tag)
         self.settle_in_order(table, cores)
         for key in self.groups:
             assert key in table and table[key].mode != model.MODE_NONE, f"{self.name}: no stream {key} to group"
@@ -414,8 +424,8 @@ class Builder:
         for (zone, tag), expected in table.items():
             if expected.mode == model.MODE_FREE:
                 continue
-            shots = [core.shots[expected.shot_index] for core in cores]
-            if all(shot.tag == tag and model.scoreless(shot.words(zone), shot.config, zone) for shot in shots):
+            shots = [next((shot for shot in core.shots if shot.tag == tag), None) for core in cores]
+            if all(shot and model.scoreless(shot.words(zone), shot.config, zone) for shot in shots):
                 self.quiet.add((zone, tag))
         reads = [read for read in cores[0].timeline.reads if (read[1] >> 16 & 0xFF) != 0xFF]
         assert len(reads) == len(self.checks), f"{self.name}: {len(reads)} reads against {len(self.checks)} checks"
@@ -609,8 +619,10 @@ def timed_events(plan, lane, count=16):
 
 
 def skew():
-    """Lanes six words apart, lane 3 late and then lane 0 late, with clocks at four phases and rates."""
-    builder = start_run("skew", 12, 30000, clocks=[(3100, 50100), (21700, 50000), (8900, 50050), (33300, 49900)])
+    """Lanes six words apart, lane 3 late and then lane 0 late, with clocks at four phases and rates. Then idle
+    levels below 12 with the lanes in step, and lane 3 enabled six words ahead of the others or behind them just
+    before short shots."""
+    builder = start_run("skew", 12, 40000, clocks=[(3100, 50100), (21700, 50000), (8900, 50050), (33300, 49900)])
     start = builder.flag()
     config = builder.configs[0]
     first = None
@@ -648,15 +660,160 @@ def skew():
     close_run(builder)
     builder.wait_flag(start)
     builder.say("lane 3 six words late, then lane 0 six words late; in-step bucket of 16")
-    builder.wait_done(20000)
+    builder.wait_done(20000, full)
     builder.say("status readback")
     builder.ring_read(0)
-    builder.exact_from(first)
+    builder.exact_from(first, last_tag=full)
 
     def test(builder):
         assert builder.table[(6, full)].overflows == 4 and builder.table[(6, full)].filed == 16
     builder.expect(test)
+
+    builder.lane_period(None, LANE_PS)
+    builder.idles(None, 800)
+    idle_levels(builder)
+    enabled_in_skew(builder)
+    close_run(builder)
+    builder.wait_done(20000)
+    builder.ring_read(0)
     return builder
+
+
+AHEAD = {0: 6, 1: 6, 2: 6}
+BEHIND = {3: 6}
+
+
+def skewed_resets(builder, kind, steps, lead=60, long=60, shorts=2):
+    """Lane 3 six words ahead of the others or behind them, reset at one word position of a shot of each given
+    length (rx_rst_n3 for two to three lane cycles, or core_rst_n for two to four core cycles). The reset falls in
+    the last words of a long shot, as far before the next marker as in a short shot, and two short shots follow
+    it before a long one, in which lane 3 must be live. The next long shot gives its readout room. Returns the
+    tags of the long shots."""
+    checked = []
+    for words, late, position in steps:
+        builder.align_at(late)
+        plan = builder.plan(lead)
+        plan.fill(0.3)
+        slot = lead - words + position
+        if kind == "lane":
+            hold = LANE_PS * (4 + position % 3) // 2
+            plan.extra(3, slot, ("reset", hold, 10000))
+            for later in range(slot, lead):
+                plan.set(3, later, ("idle",))
+        else:
+            flag = plan.flag(slot)
+        builder.commit(plan)
+        if kind == "core":
+            builder.wait_flag(flag)
+            builder.delay(10000)
+            builder.reset(core=True, hold_ps=(2 + position % 3) * CORE_PS)
+        for _ in range(shorts):
+            plan = builder.plan(words - 1)
+            plan.fill(0.9)
+            builder.commit(plan)
+            if kind == "core":
+                builder.unsettled.add(plan.tag)
+        plan = builder.plan(long)
+        plan.fill(0.9)
+        builder.commit(plan)
+        checked.append(plan.tag)
+    builder.align_at()
+    plan = builder.plan(lead)
+    plan.fill(0.3)
+    builder.commit(plan)
+    for tag in checked:
+        builder.exact_from(tag, last_tag=tag)
+    return checked
+
+
+def idle_levels(builder, gap_lane=2, slots=80):
+    """Idle levels 1, 0 and 2 with the lanes in step and an event in every word slot, but for twelve idles on one
+    lane in each shot. The idles must be kept, so that the lane stays in step and every event is filed."""
+    blocks = []
+    for level, count in ((1, 4), (0, 2), (2, 2)):
+        index = builder.config(idle_level=level)
+        builder.align_at()
+        flag = builder.flag()
+        builder.idles(None, 200)
+        tags = []
+        for _ in range(count):
+            plan = builder.plan(slots)
+            for slot in range(slots):
+                for lane in range(4):
+                    if lane == gap_lane and 30 <= slot < 42:
+                        continue
+                    plan.place(lane, slot, slot * plan.step + 4 * lane + builder.random.randrange(4), (slot + lane) % 8)
+            builder.commit(plan)
+            tags.append(plan.tag)
+        blocks.append((index, flag, tags))
+    builder.align_at()
+    restore = builder.flag()
+    builder.idles(None, 200)
+
+    builder.say("idle levels 1, 0 and 2, every slot an event but for twelve idles on lane 2")
+    for index, flag, _ in blocks:
+        builder.ring_write(index)
+        builder.wait_flag(flag)
+        builder.ring_update()
+    builder.ring_write(0)
+    builder.wait_flag(restore)
+    builder.ring_update()
+    builder.exact_from(blocks[0][2][0], last_tag=blocks[-1][2][-1])
+
+    def test(builder):
+        filed = [sum(builder.table[(zone, tag)].filed for zone in range(8)) for tag in blocks[0][2]]
+        assert sum(filed) == 4 * (4 * slots - 12) == 1232, filed
+        for _, _, tags in blocks[1:]:
+            for tag in tags:
+                assert sum(builder.table[(zone, tag)].filed for zone in range(8)) == 4 * slots - 12, tag
+    builder.expect(test)
+
+
+def enabled_in_skew(builder, delay_cycles=12):
+    """Lane 3 disabled, then enabled between the early and the late lanes' markers of a shot, six words ahead of
+    the others or behind them, before short shots. It must join at its next marker and be live in the long shot
+    after them."""
+    disabled = builder.config(lane_enable=0b0111)
+    cases = []
+    for words, late in ((9, {0: 6, 1: 6, 2: 6}), (13, {0: 6, 1: 6, 2: 6}), (14, {0: 6, 1: 6, 2: 6}),
+                        (9, {3: 6})):
+        # Leave room for a ring write before and after the update that disables lane 3
+        builder.align_at(late)
+        plan = builder.plan(600)
+        disable = plan.flag(300)
+        plan.fill(0.2, lanes=range(3))
+        builder.commit(plan)
+        early = 3 if 3 not in late else 0
+        tags = []
+        for index in range(3):
+            plan = builder.plan(words - 1)
+            if index == 0:
+                enable = plan.flag(-1, lane=early)
+            plan.fill(0.9)
+            builder.commit(plan)
+            tags.append(plan.tag)
+        plan = builder.plan(60)
+        plan.fill(0.9)
+        builder.commit(plan)
+        cases.append((words, early, disable, enable, tags, plan.tag))
+
+    for words, early, disable, enable, _, _ in cases:
+        builder.say(f"lane 3 {'ahead' if early == 3 else 'behind'} by six words, enabled before shots of "
+                    f"{words} words")
+        builder.ring_write(disabled)
+        builder.wait_flag(disable)
+        builder.ring_update()
+        builder.ring_write(0)
+        builder.wait_flag(enable)
+        builder.delay(delay_cycles * CORE_PS)
+        builder.ring_update()
+    for _, _, _, _, _, tag in cases:
+        builder.exact_from(tag, last_tag=tag)
+
+    def test(builder):
+        for _, _, _, _, short, tag in cases:
+            assert all(builder.table[(zone, tag)].mode == model.MODE_EXACT for zone in range(8)), tag
+    builder.expect(test)
 
 
 def late_candidate(kind, late):
@@ -892,7 +1049,8 @@ def quiet(builder, slots=400):
 
 def errors():
     """Overflows, code errors, tag mismatches, a late marker, a stopped clock, short shots, order faults,
-    lane overflow and a disabled lane; exact records outside the disturbed streams, counters through the ring."""
+    lane overflow and a disabled lane; exact records outside the disturbed streams, counters through the ring.
+    Then stopped clocks on the only live lane, and excused lanes that rejoin once no live lane is left."""
     builder = start_run("errors", 15, 80000, first_tag=20)
     config = builder.configs[0]
     start = builder.flag()
@@ -1012,7 +1170,7 @@ def errors():
     on = plan.flag(140, lane=1)
     builder.commit(plan)
     builder.shot(150, load=0.4)
-    builder.shot(150, load=0.4)
+    last = builder.shot(150, load=0.4)
     close_run(builder, idles=400)
     builder.wait_flag(off)
     builder.say("all lanes at 40 ns, then lane 0 disabled for two shots")
@@ -1020,10 +1178,11 @@ def errors():
     builder.ring_write(0)
     builder.wait_flag(on)
     builder.ring_update()
-    builder.wait_done(8000)
+    builder.wait_done(8000, last)
     overflow = {f"lane_overflows{lane}": (1, 255) for lane in range(4)}
     builder.ring_read(0, relax=dict(overflow, lost_shots=(0, 15)))
     builder.loosen(range(8), overflowed)
+    stopped_clocks(builder, overflow)
 
     def test(builder):
         names = model.STATUS_NAMES
@@ -1036,10 +1195,106 @@ def errors():
     return builder
 
 
+def stop_lane(plan, lane, slot, periods):
+    """Stop a lane clock at a word slot. The two words before it are idles, because the lane still holds them in
+    its input registers while the clock is stopped."""
+    plan.set(lane, slot - 2, ("idle",))
+    plan.set(lane, slot - 1, ("idle",))
+    plan.set(lane, slot, ("stop", periods))
+
+
+def stopped_clocks(builder, overflow):
+    """Clocks stopped on the only live lane and on every live lane but one, and excused lanes rejoining after the
+    last live lane is disabled. Tags run on through 63 to 0 here."""
+    only_first = builder.config(lane_enable=0b0001)
+    all_but_first = builder.config(lane_enable=0b1110)
+    skew = {1: 2, 3: 1}
+    builder.idles(None, 700)
+
+    # Lane 0 alone live, lanes 1 to 3 enabled 30 words into the third shot, then lane 0 stopped for two shots
+    builder.align_at(skew)
+    tags = []
+    for index in range(6):
+        plan = builder.plan(100)
+        stopped = index in (3, 4)
+        plan.fill(0.6, lanes=range(1, 4) if stopped else range(4))
+        if index == 2:
+            enable = plan.flag(30)
+            stop_lane(plan, 0, 60, 39 + 2 * 101)
+        if stopped:
+            plan.lanes[0] = []
+        builder.commit(plan)
+        tags.append(plan.tag)
+    alone = tags
+
+    # Lanes 1 to 3 stopped and excused, then lane 0 stopped until lanes 1 to 3 return
+    builder.align_at()
+    tags = []
+    for index in range(4):
+        plan = builder.plan(100)
+        stopped = index in (1, 2)
+        plan.fill(0.6, lanes=range(1, 4) if stopped else range(4))
+        if index == 0:
+            for lane in range(1, 4):
+                stop_lane(plan, lane, 20, 58)
+            stop_lane(plan, 0, 59, 40 + 2 * 101)
+        if stopped:
+            plan.lanes[0] = []
+        builder.commit(plan)
+        tags.append(plan.tag)
+    handed_over = tags
+
+    # Lanes 1 to 3 stopped and excused, then lane 0 disabled while they are still stopped
+    builder.align_at()
+    tags = []
+    for index in range(9):
+        plan = builder.plan(100)
+        plan.fill(0.6)
+        if index == 1:
+            for lane in range(1, 4):
+                stop_lane(plan, lane, 20, 49)
+            # Keep lane 0 idle while the update lands, because it is disabled at once
+            for slot in range(46, 62):
+                plan.set(0, slot, ("idle",))
+            disable = plan.flag(50)
+        if index == 8:
+            restore = plan.flag(80, lane=1)
+        builder.commit(plan)
+        tags.append(plan.tag)
+    rejoined = tags
+    close_run(builder)
+
+    builder.ring_write(only_first)
+    builder.ring_update()
+    builder.say("lane 0 alone, lanes 1 to 3 enabled in shot 3 and lane 0 stopped 30 words later")
+    builder.ring_write(0)
+    builder.wait_flag(enable)
+    builder.ring_update()
+    builder.ring_write(all_but_first)
+    builder.wait_flag(disable)
+    builder.say("lanes 1 to 3 stopped and excused, lane 0 disabled, lanes 1 to 3 back")
+    builder.ring_update()
+    builder.ring_write(0)
+    builder.wait_flag(restore)
+    builder.ring_update()
+    builder.wait_done(12000)
+    builder.ring_read(0, relax=dict(overflow, lost_shots=(0, 15)))
+    builder.exact_from(alone[0])
+
+    def test(builder):
+        for tag in alone[3:5] + handed_over[1:3] + rejoined[2:]:
+            for zone in range(8):
+                assert (zone, tag) in builder.table, (zone, tag)
+        final = dict(zip(model.STATUS_NAMES, [(low, high) for low, high, _ in builder.status[-1]]))
+        assert final["misalignments"] == (12, 12) and final["live_lanes"] == (15, 15), final
+    builder.expect(test)
+
+
 def backpressure():
     """rec_ready random, then low for six shots with a ring update in the stall, then high: records whole and in
     order, summaries consistent with the events filed, late drops and order faults equal to the summaries' sums,
-    lost shots counted, and every record exact after the release."""
+    lost shots counted, and every record exact after the release. Then lane 3, six words ahead, reset at each
+    word of a nine-word shot."""
     builder = start_run("backpressure", 16, 40000)
     changed = builder.config(s1=230, s2=350, tolerance=1, separation=8, threshold=[1] * 8)
     spacings = [builder.configs[0], builder.configs[changed]]
@@ -1070,9 +1325,21 @@ def backpressure():
     builder.wait_flag(release)
     builder.say("rec_ready high again")
     builder.ready(model.READY_HIGH)
-    builder.wait_done(20000)
+    builder.wait_done(20000, tags[-1])
     builder.ring_read(changed, relax={"lost_shots": (1, 15)})
-    builder.exact_from(tags[11])
+    builder.exact_from(tags[11], last_tag=tags[-1])
+
+    # Lane 3 six words ahead, reset at each word of a nine-word shot. The sweep rides on this run for its free
+    # shot tags.
+    builder.idles(None, 400)
+    sweep = builder.flag()
+    skewed_resets(builder, "lane", [(9, AHEAD, position) for position in range(9)])
+    close_run(builder)
+    builder.wait_flag(sweep)
+    builder.say("lane 3 six words ahead, rx_rst_n3 at each word of a nine-word shot")
+    builder.wait_done(20000)
+    # Lane 3's out-of-alignment drops depend on where in a short shot its flush ends
+    builder.ring_read(changed, relax={"lost_shots": (1, 15), "align_drops3": (0, 255)})
     return builder
 
 
@@ -1080,7 +1347,8 @@ def reset_lane():
     """Each lane reset alone at its minimum length, in mid-shot with the lane six words early and at a marker,
     its start swept over a core period; the words of the first three lane cycles after the reset are discarded
     (markers of an unused tag), the lane rejoins at the next marker, and every stream outside its zone is exact.
-    Then each lane reset again while the acknowledge of the flush that it ended is still returning."""
+    Then each lane reset again while the acknowledge of the flush that it ended is still returning. Last, lane 3
+    six words ahead or behind, reset before shots of 9, 13 and 14 words, must be live from its next marker."""
     builder = start_run("reset_lane", 17, 30000, first_tag=25)
     start = builder.flag()
     disturbed = []
@@ -1134,24 +1402,38 @@ def reset_lane():
     plan = builder.plan(64)
     plan.fill(0.5)
     builder.commit(plan)
-    builder.exact_from(plan.tag)
+    last = plan.tag
+    builder.exact_from(last, last_tag=last)
 
     close_run(builder)
     builder.wait_flag(start)
     builder.say("lane resets of 100 ns in mid-shot and at a marker, start swept over a core period")
     builder.wait_flag(again)
     builder.say("each lane reset again while the acknowledge of its last flush returns")
-    builder.wait_done(10000)
+    builder.wait_done(10000, last)
     builder.ring_read(0)
     for lane, tag in disturbed:
         builder.loosen([lane], tag)
 
     def test(builder):
         names = model.STATUS_NAMES
-        final = dict(zip(names, [(low, high) for low, high, _ in builder.status[-1]]))
+        final = dict(zip(names, [(low, high) for low, high, _ in builder.status[0]]))
         for name in [f"align_drops{lane}" for lane in range(4)] + ["tag_mismatches", "misalignments"]:
             assert final[name] == (0, 0), (name, final[name])
     builder.expect(test)
+
+    # Lane 3 six words ahead, reset in shots of 13 and 14 words, and six words behind. Tags run on through 63 to 0
+    # here.
+    builder.idles(None, 400)
+    sweep = builder.flag()
+    steps = [(words, AHEAD, position) for words in (13, 14) for position in (0, 6, 12)] + [(9, BEHIND, 4)]
+    skewed_resets(builder, "lane", steps)
+    close_run(builder)
+    builder.wait_flag(sweep)
+    builder.say("lane 3 six words ahead, reset in shots of 13 and 14 words, then six words behind")
+    builder.wait_done(10000)
+    # Lane 3's out-of-alignment drops depend on where in a short shot its flush ends, so on the flush length
+    builder.ring_read(0, relax={"lost_shots": (0, 15), "align_drops3": (0, 255)})
     return builder
 
 
@@ -1389,8 +1671,10 @@ def reset_ring():
 
 def reset_power():
     """Every reset together at its minimum length from a random start, then again in traffic after a ring
-    update: the configuration returns to its power-up values, and every record after it is exact."""
-    builder = start_run("reset_power", 20, 30000, shortest=True)
+    update: the configuration returns to its power-up values, and every record after it is exact. Then core
+    resets at each word of a short shot with lane 3 six words ahead or behind, after which lane 3 must be live
+    from its next marker."""
+    builder = start_run("reset_power", 20, 40000, shortest=True)
     changed = builder.config(s1=230, s2=350, tolerance=1, separation=8, threshold=[1] * 8)
     start = builder.flag()
     first = None
@@ -1411,9 +1695,24 @@ def reset_power():
     builder.reset(core=True, hold_ps=2 * CORE_PS)
     builder.reset(ring=True, hold_ps=3 * RING_PS)
     builder.reset(lanes=range(4), hold_ps=2 * LANE_PS)
-    builder.wait_done(10000)
+    builder.wait_done(10000, first + 9)
     builder.ring_read(0, relax={"align_drops0": (0, 255), "align_drops1": (0, 255), "align_drops2": (0, 255),
                                 "align_drops3": (0, 255)})
+
+    # Lane 3 six words ahead, core reset at each word of a nine-word shot, then in shots of 13 and 14 words and
+    # with lane 3 six words behind
+    builder.idles(None, 400)
+    sweep = builder.flag()
+    builder.wait_flag(sweep)
+    builder.say("lane 3 six words ahead or behind, core resets at each word of a short shot")
+    steps = [(9, AHEAD, position) for position in range(9)]
+    steps += [(13, AHEAD, 7), (14, AHEAD, 11), (9, BEHIND, 3)]
+    skewed_resets(builder, "core", steps)
+    close_run(builder)
+    builder.wait_done(10000)
+    # Every lane's out-of-alignment drops depend on where in a short shot its flush ends
+    drops = {f"align_drops{lane}": (0, 255) for lane in range(4)}
+    builder.ring_read(0, relax=dict(drops, lost_shots=(0, 15)))
     return builder
 
 
@@ -1610,13 +1909,15 @@ def one_per_slot(builder, plan, load, config):
             plan.place(builder.random.randrange(4), slot, time, zone)
 
 
-def rejoin_sweep(builder, lane, steps, first, late=9, length=120, hold=8):
-    """Lane resets swept in steps of a cycle against the other lanes' next marker, which reaches them at word
-    length + 1 of each shot. The lane sends its own next marker late words late and its shot as much shorter,
-    then four events in its own zone. Flushed in time, it waits at the boundary and joins with them; flushed
-    too late, it is off at the boundary and loses them. Returns the tags of the shots that show each outcome."""
+def rejoin_sweep(builder, lane, offsets, first, late=9, length=120, hold=8):
+    """Lane resets at word first + offset of a shot, for each offset in cycles, against the other lanes' next
+    marker, which reaches them at word length + 1 of each shot. The lane sends its own next marker late words late
+    and its shot as much shorter, then four events in its own zone. Flushed in time, it waits at the boundary and
+    joins with them; flushed too late, it is off at the boundary and loses them. Returns the tags of the shots that
+    show each outcome."""
     tags = []
     others = [other for other in range(4) if other != lane]
+    steps = len(offsets)
     for index in range(steps + 1):
         plan = builder.plan(length)
         for number, other in enumerate(others):
@@ -1629,7 +1930,7 @@ def rejoin_sweep(builder, lane, steps, first, late=9, length=120, hold=8):
             for event in range(4):
                 plan.place(lane, event, (late + 1 + event) * plan.step + 2, lane)
         if index < steps:
-            slot = first + index - 1 - shift
+            slot = first + offsets[index] - 1 - shift
             plan.extra(lane, slot, ("reset", hold * CORE_PS, 3000))
             for later in range(slot, len(plan.lanes[lane]) - 1):
                 plan.set(lane, later, ("idle",))
@@ -1642,7 +1943,8 @@ def scan():
     """test_mode = 1, with every domain on core_clk at 50 ns and the lane words changing around its falling edge.
     The lanes then run at the core's rate, so each word slot holds at most one event and the merge keeps up.
     Then each lane in turn is reset with its release swept against the boundary of the next shot, and every
-    lane must rejoin or miss that shot at the same step."""
+    lane must rejoin or miss that shot at the same step. The idle level of 2 that the ring sets for the sweep
+    acts as 12."""
     builder = start_run("scan", 22, 20000, clocks=[(CORE_PS // 2, CORE_PS)] * 4)
     builder.ring_clock = (CORE_PS // 2, CORE_PS)
     builder.options = model.OPTION_SCAN
@@ -1654,17 +1956,19 @@ def scan():
         builder.commit(plan)
 
     # The lanes are copies of one unit on one clock here, so each step must end alike for all four. A lane that
-    # left its flush a cycle early or late would join where the others miss, or the other way round. In scan
-    # shift a lane writes a word every cycle, so a boundary held up for the late marker would leave every lane
-    # a backlog for good, and the next excuse would come before the marker. An idle level of 2 drops those idles.
-    steps = 8
+    # left its flush a cycle early or late would join where the others miss, or the other way round. The lanes
+    # now take the idle level of 2 as 12, so idles no longer clear the backlog that a held-up boundary leaves,
+    # and where the outcome turns rests on the flush length, which the model leaves open. The eight steps around
+    # the turn are checked by their groups, and a step five cycles before them, where every lane joins, and one
+    # eleven cycles after, where every lane misses, are checked exactly.
+    offsets = [-5] + list(range(8)) + [11]
     low = builder.config(idle_level=2)
     builder.align_at()
     plan = builder.plan(40)
     sweep = plan.flag(0)
     builder.commit(plan)
     for lane in range(4):
-        for step, tag in enumerate(rejoin_sweep(builder, lane, steps, first=110)):
+        for step, tag in enumerate(rejoin_sweep(builder, lane, offsets, first=110)):
             builder.groups[(lane, tag)] = (1 + step, 0)
     builder.sweep = True
 
