@@ -7,7 +7,9 @@ plan and the requirements alone. A third set, on the region sizes and the
 broadcast hop, was worked after the first full pass, from the requirements,
 the revised plan and the figures of the first full layout. Each finding below
 gives its failing case, its severity, the fix taken and the test or run that
-covers it. Where the coverage is still open, the table says so.
+covers it. Where the coverage is still open, the table says so. Rows DR18 to
+DR23 are defects of release 1.1, found after its sign-off and mended
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,62 @@ covers it. Where the coverage is still open, the table says so.
      - The lane stays stopped for one more lane edge after its acknowledge
        falls, so every core flush ends one lane edge later.
      - The lane flush check (shortest flush 4 lane edges, longest 15)
+   * - DR18
+     - ``lane_enable`` 0001, then 1111 in shot 3; lanes 1 to 3 stop at their
+       markers of shot 4, and ``rx_clk0`` stops in shot 3. A live lane was
+       judged only against the live lanes in a shot, and a waiting lane only
+       once every live lane showed a marker, so the lone live lane was never
+       excused and no record came out until ``rx_clk0`` returned. The same
+       with lanes 1 to 3 excused before lane 0 stopped.
+     - serious
+     - In a shot a live lane is also judged against waiting lanes, excused or
+       not, at the next shot's marker.
+     - Bench run ``errors`` (lone live lane stopped, with the others waiting
+       and with them excused)
+   * - DR19
+     - Lanes 1 to 3 excused, then ``lane_enable`` 1110. Excuses were lifted
+       only at a boundary, which needs a candidate, so lanes 1 to 3 never
+       rejoined.
+     - serious
+     - When the excuses of a cycle would leave no candidate, the earlier
+       excuses are lifted.
+     - Bench run ``errors`` (last candidate disabled)
+   * - DR20
+     - Lane 3 six words ahead in shots of 13 words or fewer, enabled or out
+       of a lane or core flush between its marker and lane 0's. It stopped
+       at the following shot's marker, whose tag did not match the new shot,
+       lost it at the boundary and repeated this at every boundary, never
+       live again.
+     - serious
+     - A candidate whose marker tag is one more than another candidate's is
+       ahead: it keeps its marker through the boundary and joins at the next
+       one, and the new tag comes from a candidate that is not ahead.
+     - Bench runs ``skew`` (enable), ``backpressure`` and ``reset_lane``
+       (lane resets at each word), ``reset_power`` (core resets at each word)
+   * - DR21
+     - ``idle_level`` below 3: a lane that sends idles drops them while the
+       lane side sees its own pointer lag as held words, runs empty in word
+       step and is excused, losing the rest of the shot and the next one.
+     - serious
+     - Idles are kept below the larger of ``idle_level`` and 12.
+     - Bench run ``skew`` (idle levels 1, 0 and 2 with idles in mid-shot)
+   * - DR22
+     - ``idle_level`` was compared unregistered in each lane domain, so one
+       update inside an ``rx_clk`` edge's settling window could tear the write
+       decision between the binary and Gray write pointers, the overflow
+       toggle and the entry gates. The lane reset's asynchronous assertion
+       reached the same registers through ``lane_req``.
+     - serious
+     - A two-flop synchronizer carries ``idle_level`` into each lane, and the
+       lane reset synchronizer samples the pin at assertion too.
+     - Sign-off's crossing check (the level is now a synchronized crossing);
+       bench runs ``reset_lane`` and ``reset_power``
+   * - DR23
+     - The idle-level hold exception ended at every cell of the lane units,
+       core-clocked registers included, so a scan chain link from the copy
+       to such a register would have been a shift path without a hold check,
+       and the scan check did not read that exception.
+     - minor
+     - The exception ends at the synchronizer's first stage, and the scan
+       check reads every ``scan_shift`` exception from the constraints.
+     - ``make check-scan``

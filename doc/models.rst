@@ -392,8 +392,23 @@ turn is reset with its release swept in cycles against the other lanes' next
 marker, and sends its own marker nine words late with four events behind it.
 The lane joins that shot if its flush has ended when the boundary forms, and
 misses it otherwise. Each step must end alike for all four lanes, and the sweep
-must hold both outcomes. The idle level is 2 for this part, because a held-up
-boundary would otherwise leave every lane a backlog for good.
+must hold both outcomes. The ring sets the idle level to 2 for this part,
+which acts as 12, so a held-up boundary leaves every lane a backlog, and where
+the outcome turns depends on the flush length. The middle steps are therefore
+checked as groups, all four lanes alike, and one step before and one after
+them exactly.
+
+**Stopped and rejoining lanes (runs** ``errors``, ``skew``, ``backpressure``,
+``reset_lane``, ``reset_power`` **).** The only live lane's clock stops while
+the other lanes wait at the next shot's markers, excused or not, and the last
+candidate is disabled while the others are excused: eight summaries a shot
+must go on. Lane 3, six words ahead or behind, is enabled between the lanes'
+markers, or reset by its own or the core reset at each word of a 9-word shot
+and before 13- and 14-word shots, and the long shot that follows must be
+exact with lane 3 live. Its out-of-alignment drops in the reset sweeps are
+not checked, because the model's timing variants do not bracket where in a
+short shot the flush ends. Idle levels 1, 0 and 2 with one lane idle in
+mid-shot must file every event.
 
 **Sorter depth and stream timing (run** ``corners`` **).** An event eight
 places late in every zone must be put in order, so the third photon of its

@@ -12,7 +12,9 @@ module rossland_esr_tb;
   //   skew          Lanes six words apart either way, clocks at four phases and rates, an in-step full
   //                 bucket: every record exact. Each lane late in turn with 16 timed events alone, each captured
   //                 by its SRAM no later than cycle 5. Twenty events in step to one bucket: sixteen entries in
-  //                 sixteen cycles, four dropped and counted.
+  //                 sixteen cycles, four dropped and counted. Idle levels 1, 0 and 2 with one lane idle in
+  //                 mid-shot: every event filed. Lane 3 six words ahead or behind, enabled between the lanes'
+  //                 markers before 9-, 13- and 14-word shots: live from its next marker.
   //   multiphoton   A target of photon pairs and a weaker one, best-two ranking, replacement within the
   //                 separation, late candidates between and beside the kept returns, zones of 256 events, and
   //                 spacings below the tolerance: every record exact. Streams cut part-way while the tolerance
@@ -23,14 +25,18 @@ module rossland_esr_tb;
   //   errors        Overflows, code errors, tag mismatches, a late marker, a stopped clock, short shots, order
   //                 faults, fast lanes and a disabled lane. Exact outside the disturbed streams; where only the
   //                 readout timing is open, events read plus late drops equal the events filed. Counters
-  //                 through the ring.
+  //                 through the ring. The only live lane's clock stopped with the others waiting at the next
+  //                 markers, excused or not, and the last candidate disabled with the others excused: eight
+  //                 summaries a shot go on.
   //   backpressure  rec_ready random, then low for six shots. Records whole and in order, summaries consistent
   //                 with the events filed, late drops and order faults equal to the summaries' sums, lost
-  //                 shots counted, every record exact after the release.
+  //                 shots counted, every record exact after the release. Lane 3 six words ahead, reset at
+  //                 each word of a 9-word shot: live again from its next marker.
   //   reset_lane    Lane resets at their minimum length, in mid-shot and at a marker, swept over a core period.
   //                 The words of the first three cycles after each reset are discarded; exact outside the
   //                 lane's zone. Each lane reset again 150 to 337.5 ns after the first, across the return of
   //                 the acknowledge: no out-of-alignment drop or tag mismatch, and the next shot exact.
+  //                 Lane 3 ahead or behind, reset before 13- and 14-word shots: live from its next marker.
   //   reset_core    Core resets swept over a lane period and during record transfers. Every record taken is
   //                 an exact prefix of its stream and taken once, rec_valid is 0 in reset and in the first
   //                 cycle after it, and the shots after each reset are exact. Markers that reach a lane around
@@ -43,15 +49,16 @@ module rossland_esr_tb;
   //                 update edge or a transfer the configuration stays old or new and whole, in readback and in
   //                 the records.
   //   reset_power   Every reset together at its minimum length from a random start and again in traffic: the
-  //                 power-up configuration returns and every record is exact.
+  //                 power-up configuration returns and every record is exact. Core resets at each word of a
+  //                 9-word shot and before 13- and 14-word shots, lane 3 ahead or behind: lane 3 live again.
   //   corners       A shot handed back one cycle after it became readable: all its 253 events late. Lanes held
   //                 at a marker until 253 words overflow. Tokens swept over the cycle in which each pipe
   //                 retires a shot. A stall, after which the merge grants the correlators in turn. An event
   //                 eight places late in every zone, put in order. Pipes with first streams of staggered
   //                 length, abandoned in their second streams: each reads two events fewer than the last.
   //   scan          test_mode = 1 with core_clk at 50 ns: the lanes run on core_clk, their words changing
-  //                 around its falling edge; every record exact. Then at idle level 2 each lane reset with its
-  //                 release swept in cycles against the next boundary: all four lanes rejoin or miss alike.
+  //                 around its falling edge; every record exact. Then each lane reset with its release swept
+  //                 in cycles against the next boundary: all four lanes rejoin or miss alike.
 
   // Case memory map, in 64-bit words
   localparam int SCRIPT_BASE = 'h0000;
