@@ -25,6 +25,8 @@ puts "== wrote $::env(CHECK_OUTPUT)"
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--chains", default="build/rossland_esr/reports/scan_chains.rpt")
 parser.add_argument("--database", default="build/rossland_esr/final.odb")
+parser.add_argument("--constraints", default="constraints/scan_shift.sdc",
+                    help="the scan shift mode's SDC, whose exceptions are checked against the chains")
 parser.add_argument("--netlist", help="a netlist to check in place of the database's")
 parser.add_argument("--fixture", choices=["good", "bad"],
                     help="check a small netlist and chain report made here, sound or with two faults")
@@ -53,16 +55,41 @@ def name_of(text):
     return text.replace("\\", "").strip()
 
 
-# Three scan_shift exceptions of the constraints drop the hold check from
-# one register to another across domains. They rest on no scan chain
-# linking the two, since a chain link would be a shift path that the
-# exception hides.
-LINKS = [
-    ("a lane buffer word into its head register",
-     re.compile(r"^g_lane\[\d+\]\.u_lane/g_entry.*\.stored"), re.compile(r"^g_lane\[\d+\]\.u_lane/head_word\[")),
-    ("the ring configuration into its core copy", re.compile(r"^u_ring/ring_cfg"), re.compile(r"^u_ring/copy")),
-    ("the status snapshot into its ring shadow", re.compile(r"^u_ring/snapshot"), re.compile(r"^u_ring/shadow")),
-]
+# Path exceptions of the timer's constraints, and the other commands that
+# write_sdc gives back. Disabled arcs and clock groups are no exceptions here,
+# because the hold query at every scan data input sees what they do.
+EXCEPTION_COMMANDS = {"set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path"}
+OTHER_COMMANDS = {"current_design", "create_clock", "create_generated_clock", "set_propagated_clock",
+                  "set_clock_uncertainty", "set_clock_latency", "set_clock_transition", "set_clock_sense",
+                  "set_sense", "set_input_delay", "set_output_delay", "set_driving_cell", "set_input_transition",
+                  "set_load", "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_timing_derate",
+                  "set_case_analysis", "set_logic_zero", "set_logic_one", "set_logic_dc", "set_units",
+                  "set_operating_conditions", "set_wire_load_model", "set_wire_load_mode", "set_max_area",
+                  "set_disable_timing", "set_clock_groups", "set_max_dynamic_power", "set_max_leakage_power",
+                  "group_path"}
+SIDES = {"-from": "from", "-rise_from": "from", "-fall_from": "from", "-to": "to", "-rise_to": "to",
+         "-fall_to": "to", "-through": "through", "-rise_through": "through", "-fall_through": "through"}
+FLAGS = {"-setup", "-hold", "-rise", "-fall", "-ignore_clock_latency", "-start", "-end", "-reset_path"}
+TOKEN = re.compile(r"\s*(?:(?P<objects>\[get_(?P<kind>cells|pins|ports|clocks|nets)\s+"
+                   r"(?P<names>\{[^{}]*\}|[^\s\[\]{}]+)\s*\])|(?P<open>\[list\b)|(?P<close>\])|"
+                   r"(?P<option>-[a-z_]+)|(?P<number>[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)|(?P<text>\{[^{}]*\}))")
+SCAN_INPUTS = {"SCD", "SCE"}
+
+# A hold check whose required time lies this far from the capture edge has
+# been moved by a multicycle path, as a scan_shift period is 50 ns
+HOLD_MOVED_NS = 5.0
+
+# Flops of the fixture that carry the design's names, so that the scan shift
+# constraints put their exceptions on them: across domains, or at a
+# synchronizer's D pin
+NAMED = {(0, 1): "g_lane[0].u_lane/u_idle_level_sync/stage1[0]$_DFF_P_",
+         (1, 2): "g_lane[1].u_lane/g_entry[3].stored[0]$_DFF_P_",
+         (8, 2): "g_lane[1].u_lane/head_word[0]$_DFFE_PP_",
+         (4, 1): "u_ring/ring_cfg[0]$_DFFE_PP_",
+         (5, 1): "u_ring/copy[0]$_DFFE_PP_",
+         (9, 4): "u_ring/snapshot[1]$_DFFE_PP_",
+         (4, 3): "u_ring/shadow[1]$_DFFE_PP_"}
+FAULTY_NAMED = {(6, 1): "u_ring/snapshot[0]$_DFFE_PP_", (6, 2): "u_ring/shadow[0]$_DFFE_PP_"}
 
 
 # Write twelve short chains through the kinds of cell that the design uses.
@@ -100,14 +127,18 @@ def write_fixture(faulty):
                      f".RESET_B({pin[1]}), .Q(reset_synced_{chain}));")
         lines.append(f"  sky130_fd_sc_hd__mux2_1 reset_mux_{chain} (.A0(reset_synced_{chain}), .A1({pin[1]}), "
                      f".S(test_mode), .X(reset_{chain}));")
+        # Drive the gate's enable from rec_ready, which the testbench holds
+        # low, because the timer takes a tied enable as a stopped clock
+        # whatever SCE is
         if chain == 0:
-            lines.append(f"  sky130_fd_sc_hd__sdlclkp_1 clock_gate_0 (.CLK({clock}), .GATE(zero), "
+            lines.append(f"  sky130_fd_sc_hd__sdlclkp_1 clock_gate_0 (.CLK({clock}), .GATE(rec_ready), "
                          f".SCE({gate_enable}), .GCLK(gated_0));")
         lines.append(f"  sky130_fd_sc_hd__buf_2 scan_in_buffer_{chain} (.A(scan_in[{chain}]), .X(shift_{chain}_0));")
         for position in range(length):
             flop = f"chain{chain}_flop{position}"
-            if faulty and chain == 6 and position in (1, 2):
-                flop = ("\\u_ring/snapshot[0] ", "\\u_ring/shadow[0] ")[position - 1]
+            named = {**NAMED, **FAULTY_NAMED} if faulty else NAMED
+            if (chain, position) in named:
+                flop = f"\\{named[chain, position]} "
             kind = ("sdfxtp", "sdfrtp", "sdfstp")[(chain + position) % 3]
             reset = {"sdfxtp": "", "sdfrtp": f".RESET_B(reset_{chain}), ", "sdfstp": f".SET_B(reset_{chain}), "}[kind]
             flop_clock = "gated_0" if chain == 0 and position in (1, 2) else clock
@@ -243,6 +274,175 @@ def trace(chain, cells, loads, net_of):
         where = target
 
 
+class PathException:
+    """One exception as the timer holds it, with its objects by kind on each side."""
+
+    def __init__(self, index, command):
+        self.index = index
+        self.command = command
+        self.flags = []
+        self.value = None
+        self.sides = {"from": None, "to": None}
+        self.through = []
+
+    def text(self):
+        words = [self.command] + [f"-{flag}" for flag in self.flags]
+        for side in ("from", "through", "to"):
+            groups = self.through if side == "through" else [self.sides[side]] if self.sides[side] else []
+            words += [f"-{side} {summary(group)}" for group in groups]
+        if self.value is not None:
+            words.append(self.value)
+        return " ".join(words)
+
+    def effect(self):
+        if self.command == "set_false_path":
+            checks = [flag for flag in ("setup", "hold") if flag in self.flags] or ["setup", "hold"]
+            return f"drops the {' and '.join(checks)} check"
+        if self.command == "set_min_delay":
+            return "puts a minimum delay in place of the hold check"
+        if self.command == "set_max_delay":
+            return "puts a maximum delay in place of the setup check"
+        if "hold" in self.flags:
+            return "moves the hold check"
+        return "moves the setup check and the hold check with it"
+
+    def instances(self, side, scan_pins_only):
+        """Instances named on one side, or None where the side takes every register."""
+        group = self.sides[side]
+        if group is None or group["clocks"]:
+            return None
+        names = set(group["cells"])
+        for pin in group["pins"]:
+            instance, _, port = pin.rpartition("/")
+            if not scan_pins_only or port in SCAN_INPUTS:
+                names.add(instance)
+        return names
+
+    def ends_at_scan_input(self):
+        group = self.sides["to"]
+        if group is None or group["cells"] or group["clocks"]:
+            return True
+        return any(pin.rpartition("/")[2] in SCAN_INPUTS for pin in group["pins"])
+
+    # Every -through is taken as met, which can only widen what is covered
+    def covers(self, start, end):
+        starts = self.instances("from", False)
+        ends = self.instances("to", True)
+        return (starts is None or start in starts) and (ends is None or end in ends)
+
+
+def scan_count(count):
+    return f"{count} scan flop{'' if count == 1 else 's'}"
+
+
+# Name a group of objects by its count and its name patterns
+def summary(group):
+    parts = []
+    for kind in ("clocks", "ports", "cells", "pins", "nets"):
+        names = group[kind]
+        if not names:
+            continue
+        patterns = []
+        for name in sorted(names):
+            pattern = re.sub(r"_\d+_", "_*_", re.sub(r"\[\d+\]", "[*]", name))
+            if pattern not in patterns:
+                patterns.append(pattern)
+        more = f" and {len(patterns) - 2} more" if len(patterns) > 2 else ""
+        noun = kind if len(names) > 1 else kind[:-1]
+        parts.append(f"{len(names)} {noun} ({', '.join(patterns[:2])}{more})")
+    return " and ".join(parts) or "nothing"
+
+
+def parse_exception(index, command, rest):
+    exception = PathException(index, command)
+    current = None
+    rest = rest.strip()
+    position = 0
+    while position < len(rest):
+        found = TOKEN.match(rest, position)
+        if not found or found.end() == position:
+            return None
+        position = found.end()
+        if found.group("option"):
+            option = found.group("option")
+            if option in SIDES:
+                side = SIDES[option]
+                current = {kind: set() for kind in ("cells", "pins", "ports", "clocks", "nets")}
+                if side == "through":
+                    exception.through.append(current)
+                elif exception.sides[side] is None:
+                    exception.sides[side] = current
+                else:
+                    current = exception.sides[side]
+            elif option in FLAGS:
+                exception.flags.append(option[1:])
+                current = None
+            elif option == "-comment":
+                current = "comment"
+            else:
+                return None
+        elif found.group("objects"):
+            if not isinstance(current, dict):
+                return None
+            names = found.group("names").strip("{}").split()
+            current[found.group("kind")].update(name_of(name) for name in names)
+        elif found.group("text"):
+            if current != "comment":
+                return None
+            current = None
+        elif found.group("number"):
+            if exception.value is not None:
+                return None
+            exception.value = found.group("number")
+            current = None
+    return exception
+
+
+# Read the exceptions from write_sdc's output, and fail on any line not read
+def read_exceptions(path):
+    exceptions = []
+    others = 0
+    text = path.read_text(errors="replace").replace("\\\n", " ")
+    for line in text.splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        command = line.split()[0]
+        if command in EXCEPTION_COMMANDS:
+            exception = parse_exception(len(exceptions) + 1, command, line[len(command):])
+            if exception is None:
+                check.fail(f"{show(path)}: unparsed exception {line[:160]}")
+                continue
+            exceptions.append(exception)
+        elif command in OTHER_COMMANDS:
+            others += 1
+        else:
+            check.fail(f"{show(path)}: unknown command {line[:160]}")
+    return exceptions, others
+
+
+# Read the worst hold path into each scan data input: start, kind and margin
+def read_hold(path):
+    counts = {}
+    hold = {}
+    for line in path.read_text(errors="replace").splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0] in ("unmatched", "scan_data") and fields[1].isdigit():
+            counts[fields[0]] = int(fields[1])
+        elif len(fields) == 5 and fields[0] == "hold" and fields[1].endswith("/SCD"):
+            start = name_of(fields[2])
+            start = start.rpartition("/")[0] if "/" in start else start
+            try:
+                hold[name_of(fields[1])[:-len("/SCD")]] = (start, fields[3], float(fields[4]))
+            except ValueError:
+                check.stop(f"{show(path)}: unreadable line '{line}'")
+        else:
+            check.stop(f"{show(path)}: unreadable line '{line}'")
+    if sorted(counts) != ["scan_data", "unmatched"]:
+        check.stop(f"{show(path)} lacks its counts of unmatched names and scan data inputs")
+    return counts, hold
+
+
 # Write a copy of the netlist with one flop's SCE tied to a constant
 def tie_scan_enable(path, flop, level):
     text = path.read_text(errors="replace")
@@ -285,6 +485,8 @@ def watch_scan_cells(kinds, library):
 
 
 # Find the inputs
+constraints = check.need_file(checklib.project_path(arguments.constraints), "constraints")
+database = None
 if arguments.fixture:
     check.step(f"write a {arguments.fixture} fixture")
     netlist, chain_report = write_fixture(arguments.fixture == "bad")
@@ -336,16 +538,99 @@ for chain in range(CHAINS):
                    f"the report says {length} from {first} to {last}")
     else:
         check.say(f"chain {chain}: {len(flops)} flops in {domain}{', inverting' if parity else ''}")
-links = 0
-for chain, flops in enumerate(traced):
-    for here, after in zip(flops, flops[1:]):
-        for what, source, target in LINKS:
-            if source.search(here) and target.search(after):
-                check.fail(f"chain {chain} links {here} to {after}, {what}, "
-                           "whose hold check a scan_shift exception drops")
-                links += 1
-if not links:
-    check.say("no chain links a pair of registers whose hold check a scan_shift exception drops")
+chain_of = {flop: chain for chain, flops in enumerate(traced) for flop in flops}
+
+# Load the design in OpenSTA with the scan shift constraints, write the
+# exceptions back and find the hold path into every scan data input
+check.step(f"read the exceptions of {show(constraints)} in OpenSTA")
+settings = {"CHECK_CONSTRAINTS": constraints, "CHECK_OUTPUT": folder}
+if database:
+    settings["CHECK_DATABASE"] = database
+else:
+    settings["CHECK_NETLIST"] = netlist
+checklib.openroad(check, "scan_exceptions.tcl", folder / "scan_exceptions.log", settings)
+exceptions, others = read_exceptions(check.need_file(folder / "scan_shift.sdc", "written constraints"))
+counts, hold = read_hold(check.need_file(folder / "shift_hold.txt", "hold path list"))
+check.say(f"{len(exceptions)} path exceptions and {others} other commands read, "
+          f"{len(hold)} hold paths into {counts['scan_data']} scan data inputs")
+if counts["unmatched"]:
+    message = f"{counts['unmatched']} names of {show(constraints)} match nothing"
+    if arguments.fixture:
+        check.note(message)
+    else:
+        check.fail(message)
+if counts["scan_data"] != len(scan_flops):
+    check.fail(f"the timer sees {counts['scan_data']} scan data inputs, the netlist {len(scan_flops)} scan flops")
+if not exceptions:
+    check.fail(f"no path exception found in {show(constraints)}")
+
+# Check that no exception touches a chain link and that the timer checks
+# the hold of each from the previous flop
+check.step("check every chain link's hold in scan_shift")
+links = [(chain, here, after) for chain, flops in enumerate(traced) for here, after in zip(flops, flops[1:])]
+faults = []
+for chain, here, after in links:
+    reasons = [f"exception {exception.index} ({exception.text()}) {exception.effect()}"
+               for exception in exceptions if exception.covers(here, after)]
+    start, kind, margin = hold.get(after, (None, None, 0.0))
+    if start is None:
+        reasons.append("the timer finds no hold path into its SCD")
+    elif start != here:
+        reasons.append(f"the timer's hold path into its SCD starts at {start}")
+    elif kind != "check":
+        reasons.append(f"the timer ends its hold path in a {kind.replace('_', ' ')}, not a hold check")
+    elif abs(margin) > HOLD_MOVED_NS:
+        reasons.append(f"its hold check lies {margin:.1f} ns from the capture edge")
+    if reasons:
+        faults.append(f"chain {chain} links {here} to {after}: {'; '.join(reasons)}")
+for fault in faults[:20]:
+    check.fail(fault)
+if len(faults) > 20:
+    check.fail(f"{len(faults) - 20} more chain links as above")
+check.say(f"{len(links) - len(faults)} of {len(links)} chain links keep a plain hold check")
+
+# Check that no exception ending at a scan input joins two scan flops of one
+# domain's chains, which a later chain order could link
+check.step("check every exception that can end at a scan input")
+tally = {"functional pins": 0, "no scan flop": 0, "across domains": 0, "one domain": 0}
+for exception in exceptions:
+    name = f"exception {exception.index} ({exception.text()})"
+    if not exception.ends_at_scan_input():
+        tally["functional pins"] += 1
+        pins = exception.sides["to"]["pins"]
+        kinds = " and ".join(sorted({pin.rpartition("/")[2] for pin in pins}))
+        stages = sum(1 for pin in pins if re.search(r"/stage1\b[^/]*/D$", pin))
+        where = f"{kinds} pins only, {stages} of {len(pins)} on synchronizer first stages" if pins else "ports only"
+        check.say(f"{name}: ends at {where}, so it covers no chain link")
+        continue
+    starts = exception.instances("from", False)
+    ends = exception.instances("to", True)
+    starts = set(chain_of) if starts is None else starts & set(chain_of)
+    ends = set(chain_of) if ends is None else ends & set(chain_of)
+    if not starts or not ends:
+        tally["no scan flop"] += 1
+        check.say(f"{name}: starts at {scan_count(len(starts))} and ends at {scan_count(len(ends))}")
+        continue
+    joined = []
+    for domain in dict.fromkeys(DOMAINS):
+        these = {flop for flop in starts if DOMAINS[chain_of[flop]] == domain}
+        those = {flop for flop in ends if DOMAINS[chain_of[flop]] == domain}
+        if these and those and len(these | those) > 1:
+            start, end = next((start, end) for start in sorted(these) for end in sorted(those) if start != end)
+            joined.append(f"{scan_count(len(these))} to {len(those)} on the {domain} chains, "
+                          f"such as {start} (chain {chain_of[start]}) to {end} (chain {chain_of[end]})")
+    if joined:
+        tally["one domain"] += 1
+        check.fail(f"{name} joins {'; '.join(joined)}, which a later chain order could link")
+    else:
+        start_domains = ", ".join(sorted({DOMAINS[chain_of[flop]] for flop in starts}))
+        end_domains = ", ".join(sorted({DOMAINS[chain_of[flop]] for flop in ends}))
+        tally["across domains"] += 1
+        check.say(f"{name}: from {scan_count(len(starts))} on {start_domains} to {len(ends)} "
+                  f"on {end_domains}, across domains only")
+check.say(f"{len(exceptions)} exceptions looked at: " +
+          ", ".join(f"{count} {what}" for what, count in tally.items()))
+
 left_out = sorted(scan_flops - chained)
 if left_out:
     check.fail(f"{len(left_out)} scan flops are on no chain, first {left_out[0]}")
