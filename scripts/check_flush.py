@@ -88,7 +88,9 @@ def judge(flush):
     """The fault of one flush, or None."""
     if flush["clock"] == "stopped":
         return None
-    if flush["kind"] == "none" or flush["release"] <= flush["start"]:
+    # The lane reset is sampled at its assertion, so its flush can start at
+    # the edge of the time step in which a reset of the minimum length ends
+    if flush["kind"] == "none" or flush["release"] < flush["start"]:
         return f"lane {flush['lane']}: flush from {flush['start']:.3f} to {flush['at']:.3f} ns with no reset ending in it"
     if flush["edges"] > arguments.limit:
         return f"{describe(flush)}, over the limit of {arguments.limit}"
