@@ -36,3 +36,4 @@ c14-ci-clean-clone,8fabdd8,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty
 r23-clean-checkout,c9701fd,gds,0.366,0,0.066,0,0,809459,0.066,1.575,0.239,0.084,3.315,0.477,1.285,0.213,"make signoff from a clean clone with an empty build folder and the locked limits beside it, 8 threads: SIGNOFF PASS rossland_esr, 29 passed, lock checked; make checks and make handoff pass; every stage database, the final netlist and DEF equal to run r22 byte for byte, GDS equal apart from its date fields; 179 min"
 r23-release-bars,75e32b2,gds,,,,,,,,,,,,,,,"signoff run --release on run r23's database in the clean clone brought to 75e32b2 (no stage input changed): SIGNOFF PASS rossland_esr, 30 passed, record 16 of 16; 26 min"
 c15-ci-clean-clone,7657c24,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, default threads (flow 8, sign-off 4), release 1.1 and its naming commit: all PASS in 15 min"
+c16-ci-clean-clone,1d20ae8,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, default threads, with the deskew and lane changes and the new bench phases: all PASS in 22 min, beside a layout run at 10 threads on the same machine"
