@@ -129,15 +129,33 @@ foreach net $nets {
     set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $units}]
     set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $units}]
     set pins {}
+    set load_cap 0.0
     foreach load $loads {
+        set master [[$load getInst] getMaster]
         lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set cap 0.0
+        foreach lib_pin [get_lib_pins -quiet */[$master getName]/[[$load getMTerm] getName]] {
+            set cap [expr {max($cap, [get_property $lib_pin capacitance])}]
+        }
+        set load_cap [expr {$load_cap + $cap}]
+    }
+    # Size the buffer beside a slow driver by its loads. A buf_16's input
+    # (0.0133 pF) outweighs a gate input or two: in run r24 a buf_16 beside
+    # an a222oi_1 that drove one nand2_4 input (0.0088 pF) a few um away
+    # took its output from 0.79 to 0.996 ns. A buf_4 (0.0024 pF) goes there
+    # when the loads' pins hold less than a buf_16's input and lie within
+    # 50 um of the driver.
+    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($units)}]
+    set buffer_cell sky130_fd_sc_hd__buf_16
+    if {$share == 0.0 && $load_cap < 0.0133 && $distance < 50.0} {
+        set buffer_cell sky130_fd_sc_hd__buf_4
     }
     set name [$net getName]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
         -buffer_name eco_slew_buffer_$buffer_index -net_name eco_slew_$buffer_index
     lappend touched [$block findNet $name] [$block findNet eco_slew_$buffer_index]
-    puts [format "Slew ECO: %s, driver at %.3f ns, buffer at (%.1f, %.1f), %d diodes removed" $name \
-        $driver_slew $x $y [llength $diodes]]
+    puts [format "Slew ECO: %s, driver at %.3f ns, loads %.4f pF at %.1f um, %s at (%.1f, %.1f), %d diodes removed" \
+        $name $driver_slew $load_cap $distance [string map {sky130_fd_sc_hd__ {}} $buffer_cell] $x $y [llength $diodes]]
     incr buffer_index
 }
 
