@@ -37,3 +37,5 @@ r23-clean-checkout,c9701fd,gds,0.366,0,0.066,0,0,809459,0.066,1.575,0.239,0.084,
 r23-release-bars,75e32b2,gds,,,,,,,,,,,,,,,"signoff run --release on run r23's database in the clean clone brought to 75e32b2 (no stage input changed): SIGNOFF PASS rossland_esr, 30 passed, record 16 of 16; 26 min"
 c15-ci-clean-clone,7657c24,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, default threads (flow 8, sign-off 4), release 1.1 and its naming commit: all PASS in 15 min"
 c16-ci-clean-clone,1d20ae8,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, default threads, with the deskew and lane changes and the new bench phases: all PASS in 22 min, beside a layout run at 10 threads on the same machine"
+r24-first-pass,46c794f,gds,,,,0,,,,,,,,,,,"RTL with DR18 to DR23, empty build folder, 10 threads; global route 3438 s ending at setup -0.12 ns on its estimate (lane_enable into the deskew's boundary); slew ECO put a buf_16 beside an a222oi_1 and sign-off's electrical check failed on 2 pins at 0.9955 ns; sign-off stopped there"
+r24-deskew-mend,3be0987,gds,0.006,0,0.066,0,0,811632,0.066,4.812,0.441,0.093,3.315,0.376,1.293,0.154,"slew ECO rebuilt with the buffer beside a slow driver sized by its loads: SIGNOFF PASS rossland_esr, 29 passed, lock checked; make checks and make handoff pass; power 110.7 mW with 0.56 mW added per SRAM"
