@@ -102,7 +102,11 @@ Verdict
 scan (349 s: 12 chains of 651, 651, 651, 651, 697 and 1,388 or 1,389 flops,
 39 exceptions read, 13,009 of 13,009 links with a plain hold check, every
 one of 13,021 scan flops taking SCD at every edge), four-state run (32 s),
-lane flush and utilization. ``make check-floorplan`` and the flow checks of
+lane flush (99 s, 4 to 15 lane edges over 324 flushes) and utilization (23 s,
+46.14% at the start). ``make handoff`` wrote every view in 4 minutes 23 seconds and read each
+back in 2 minutes 20 seconds: the netlist links with 487,072 instances, as
+the database, and 62 model arcs lie within their tolerance of the flat
+block. ``make check-floorplan`` and the flow checks of
 both modes passed on the placed database (47,981 cells held to their
 regions, 129 over an edge by up to 4.24 um).
 
@@ -153,6 +157,50 @@ ring's corner to the deskew on about 2.3 ns of long-wire buffers, and the
 boundary's pop now passes the comparison of the marker tags before it
 reaches the lane's head register. Registering ``lane_enable`` beside the
 deskew would take that wire out of the path; it is not done here.
+
+Checks on release 1.1
+---------------------
+
+Each defect has a check that fails on release 1.1 and passes on run r24.
+The bench runs were made in a clone at ``a7ec6e5`` (release 1.1's RTL and
+constraints) with the new model, generator and cases copied in:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 20 items passed      (release 1.1: skew, errors, backpressure,
+                                                   reset_lane, reset_power, scan fail)
+   skew    ERROR cycle 11979: zone 0 tag 13 record 0 is 81a0420000000000, expected 81a04c0000000000
+   errors  tags 3 and 4 never sent ... BENCH FAIL errors: records missing after the time limit
+   backpressure  ERROR cycle 12521: zone 0 tag 33 record 0 is 8420040000000000, expected 8420060000000000
+   reset_power   ERROR cycle 8691: zone 3 tag 15 record 0 is 99e01e0000000000, expected 99e02a0000000000
+
+The same clone was built to the scan stage (``make scan FLOW_THREADS=4``,
+12,981 scan flops). The scan check as released passed on it; the new one
+fails on the idle-level exceptions, which joined copy flops and
+core-clocked lane registers on the core chains, although no chain link
+happened to cross them:
+
+.. code-block:: text
+
+   FAIL scan: exception 30 (set_false_path -hold -from 5 cells (u_ring/copy[*]$_DFFE_PP_) -to 6357 cells
+        (g_lane[*].u_lane/_*_, ...)) joins 5 scan flops to 288 on the core_clk chains, such as
+        u_ring/copy[190]$_DFFE_PP_ (chain 5) to g_lane[0].u_lane/core_ack$_DFF_P_ (chain 6)
+   FAIL scan: 2 failures, 547 s
+
+Sign-off's crossing check, with the configuration that lists the idle level
+as a synchroniser, on that scan database (linked in place of the final one):
+
+.. code-block:: text
+
+   fail unlisted/func: 520 crossings with no [[crossing]] entry: u_ring.copy[194] (core_clk) to
+        g_lane[0].u_lane.write_gray[4] (rx_clk0), ...
+
+Each idle-level bit reached 104 lane registers and gate enables unsynchronized
+(64 entry clock-gate enables, 20 Gray and 16 binary write pointer bits and 4
+overflow toggles). On run r24 the crossing check passes 14 of 14 items, and
+exactly 20 crossings go from ``copy[190]`` to ``copy[194]`` into the
+synchronizers' first stages. The crossing check was not run on release 1.1
+with its own configuration, which listed the level as static.
 
 Stage times
 -----------
