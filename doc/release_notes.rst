@@ -1,6 +1,119 @@
 Release notes
 =============
 
+Rossland-ESR 1.1.1
+------------------
+
+This is release 1.1.1 of ``rossland_esr``, which mends the defects of
+release 1.1 listed below. It is **signed off**: run r24 laid it out from an
+empty build folder, and ``make signoff`` ended in ``SIGNOFF PASS
+rossland_esr``, with the locked limits and no open item, and the project's
+own checks and the hand-off views' read-back passed.
+
+Contents
+~~~~~~~~
+
+The same parts as release 1.1. The pins, outline, clocks, modes and
+configuration layout are unchanged.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- Deskew (DR18 to DR20): a stopped clock on the only live lane no longer
+  holds every lane up, excused lanes rejoin when no live lane is left, and a
+  lane within six words of skew that is enabled or leaves a flush rejoins at
+  its next marker for shots of any length. A marker one shot ahead of
+  another candidate's is kept through the boundary, a live lane is also
+  judged against waiting lanes at the next shot's marker, and the excuses
+  are lifted when no candidate would be left. The deskew now expects shot
+  tags that count up by one modulo 64 (interface, Lane words).
+- Lanes (DR21, DR22): idles are kept below the larger of ``idle_level`` and
+  12, so values 0 to 12 act as 12. ``idle_level`` reaches each lane through
+  a two-flop synchronizer (within three ``rx_clkk`` cycles of an update),
+  and ``rx_rst_nk`` is sampled at assertion too, so a lane reset's flush
+  starts at the second ``rx_clkk`` edge and needs the lane clock running.
+  Every lane has 651 registers (641 before).
+- Constraints (DR23): the idle-level exceptions end at the synchronizer's
+  first stage. The scan check reads every ``scan_shift`` exception from the
+  constraints.
+- Flow: the slew ECO sizes the buffer beside a slow driver by its loads.
+- Bench: phases in runs ``errors``, ``skew``, ``backpressure``,
+  ``reset_lane`` and ``reset_power`` that fail on release 1.1.
+- Interface: the record port at power-on, capture in the cycle of an
+  update, the late-drop counter and lost shots, and equal times in the
+  sorter are stated.
+
+Figures and verdict
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from run r24 (RTL ``46c794f``, flow ``3be0987``, 10
+threads, ``runs/r24-deskew-mend.rst``). The README's table lists every
+target with its figure. The main ones are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run r24
+   * - Setup, ss, ``func`` and ``scan_shift``
+     - 0
+     - +0.006 ns, the worst of both modes
+   * - Hold, every mode and corner
+     - 0
+     - +0.066 ns
+   * - ``core_clk`` insertion and skew at ss
+     - 3.8 ns, 0.7 ns
+     - 3.315 ns, 0.376 ns
+   * - ``ring_clk`` and lane clocks at ss
+     - 3.0 ns, 0.5 ns
+     - at most 2.080 ns, skew at most 0.214 ns
+   * - Gray pointer buses, spread and delay
+     - 2.0 ns, 10 ns
+     - 0.726 ns, 4.400 ns
+   * - Slew and capacitance, every corner
+     - none over
+     - none over
+   * - Antenna rule
+     - no net over
+     - none over
+   * - DRC, LVS, IR drop
+     - clean, 3%
+     - clean, 0.025%
+   * - Power, workload at tt
+     - recorded
+     - 110.7 mW
+
+Run r24 ended in ``SIGNOFF PASS rossland_esr: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record``, with its lock check passed.
+``make checks`` passed every check, and ``make handoff`` wrote every view and
+read each back. On the same database ``signoff run
+signoff/rossland_esr.toml --release`` ended in ``SIGNOFF PASS rossland_esr:
+30 passed; not applicable: frozen, rebuilt, levels, faults``, its record
+check passing all 16 items against ``runs/signoff.csv``. The release is the
+commit "Release 1.1.1 of rossland_esr, signed off".
+
+Known limits
+~~~~~~~~~~~~
+
+Nothing fails. These stand, each with its reason:
+
+- The setup margin is +0.006 ns at ss, on the path from the configuration
+  copy's ``lane_enable`` across the block to the deskew's boundary and on
+  into lane 3's head register.
+- Figures that rest on the SRAM are estimates, since its Liberty view is
+  typical only.
+- The cell count (47,469 synthesized) is 25% over the plan's estimate; the
+  locked planned size (76,000) is twice the requirements' "about 38,000".
+- The bench does not check lane 3's out-of-alignment drops in the three
+  reset sweeps, because the model's timing variants do not bracket where in
+  a short shot a flush ends.
+- The lane reset tearing of DR22 is mended by design (the reset is sampled
+  at a clock edge); no test or proof shows the torn write itself.
+- Run r24 was made at 10 threads only and not rebuilt from a clean clone.
+- What the hand-off views leave out is listed in the integration notes.
+
+
 Rossland-ESR 1.1
 ----------------
 
@@ -102,6 +215,8 @@ Nothing fails. These stand, each with its reason:
   database; the stage has not met a net with loads on both sides of an SRAM
   row, nor a tie net with more than one load.
 - What the hand-off views leave out is listed in the integration notes.
+- Defects DR18 to DR23 of the design review were found in release 1.1 after
+  its sign-off. They are mended in release 1.1.1.
 
 
 Rossland-ESR 1.0

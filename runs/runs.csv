@@ -39,3 +39,5 @@ c15-ci-clean-clone,7657c24,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty
 c16-ci-clean-clone,1d20ae8,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, default threads, with the deskew and lane changes and the new bench phases: all PASS in 22 min, beside a layout run at 10 threads on the same machine"
 r24-first-pass,46c794f,gds,,,,0,,,,,,,,,,,"RTL with DR18 to DR23, empty build folder, 10 threads; global route 3438 s ending at setup -0.12 ns on its estimate (lane_enable into the deskew's boundary); slew ECO put a buf_16 beside an a222oi_1 and sign-off's electrical check failed on 2 pins at 0.9955 ns; sign-off stopped there"
 r24-deskew-mend,3be0987,gds,0.006,0,0.066,0,0,811632,0.066,4.812,0.441,0.093,3.315,0.376,1.293,0.154,"slew ECO rebuilt with the buffer beside a slow driver sized by its loads: SIGNOFF PASS rossland_esr, 29 passed, lock checked; make checks and make handoff pass; power 110.7 mW with 0.56 mW added per SRAM"
+r24-release-bars,d2f238c,gds,,,,,,,,,,,,,,,"signoff run --release on run r24's database (no stage input changed since 3be0987): SIGNOFF PASS rossland_esr, 30 passed, record 16 of 16; 39 min"
+c17-ci-clean-clone,d2f238c,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, default threads, beside the release-bar run: all PASS in 20 min"

@@ -10,7 +10,7 @@ core clock, flat, with its hierarchy kept through synthesis.
 
 ![Routed layout, met2 to met5](doc/layout_routed.png)
 
-The picture is the final GDS of run r22 (flow 7adb640, RTL 63131f8), met2
+The picture is the final GDS of run r24 (RTL 46c794f, flow 3be0987), met2
 to met5: the eight queue SRAMs in two rows, the read channel between them with
 the four readout pipes, the north strip with the lanes, deskew, router and
 the slices of zones 0 to 3, and the south strip with the slices of zones 4
@@ -19,47 +19,45 @@ coloured by unit.
 
 ## Targets and results
 
-The block is **signed off**: `make signoff` from a clean checkout of
-c9701fd, with an empty build folder and the locked limits beside it (run
-r23, 8 threads, 179 minutes), ended in `SIGNOFF PASS rossland_esr: 29
-passed`, with no pending row, and `make checks` and `make handoff` passed.
-Run r23 rebuilt run r22 exactly: every stage's database, the final netlist
-and DEF byte for byte, the GDS apart from its date fields, and the same 14
-recorded figures (`runs/r23-clean-checkout.rst`). Run r22 is run r19's
-routed database with the slew ECO stage, which mended the last four nets
-over the slew limit (`runs/r19-long-wires.rst`, `runs/r20-slew-eco.rst`).
-Figures below are from run r22, which run r23 reproduced, where the row
-names it, and from earlier runs where that run's layout was the last to
-measure them.
+The block is **signed off** at the RTL of 46c794f, which mends the
+defects DR18 to DR23 of release 1.1 (below). Run r24 laid it out from an
+empty build folder with the locked limits beside it, at 10 threads: `make
+gds`, then `make signoff`, with the flow of 3be0987, whose slew ECO sizes the
+buffer beside a slow driver by its loads (the first pass put a `buf_16`
+beside an `a222oi_1` and failed sign-off's slew limit on it). Sign-off ended
+in `SIGNOFF PASS rossland_esr: 29 passed`, with no pending row, and `make
+checks` and `make handoff` passed (`runs/r24-deskew-mend.rst`). Release
+1.1's database (runs r22, r23) is not kept: its RTL had these defects. The
+figures below are run r24's unless the row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput (workload run) | at least 990 events per 1,000 core cycles | 997 | sign-off `bench`, r22 |
-| Bench on the RTL | every run passes | 12 of 12 runs (20 items) | sign-off `bench`, r22 (in CI) |
-| Bench on the synthesized and final netlists | every run, 3 random starts and all ones | 24 of 24 items | sign-off `gatesim`, r22 |
-| Lanes six words apart in either order, clocks at different phases (second required result) | passes on both netlists | passes from all four starts on both (`runs/r09-skewed-lanes-netlists.rst`) | sign-off `gatesim`, r15 |
-| Gray pointer buses, spread and delay at ss and ff (first required result) | 2.0 ns, 10 ns | 16 of 16 pass; worst spread 0.729 ns, worst delay 4.409 ns (`runs/gray_buses.txt`) | `make check-gray`, r22 |
-| Setup, `func` and `scan_shift` | 0 | +0.366 ns, the worst of both modes (sign-off's record, `runs/signoff.csv`) | sign-off `slack`, r22 |
-| Hold, every mode and corner | 0 | +0.066 ns worst | sign-off `slack`, r22 |
-| `core_clk` insertion and skew, ss and ff | 3.8 ns, 0.7 ns | 3.315 ns, skew 0.477 ns at ss; 1.285 ns, 0.213 ns at ff (`runs/clock_trees.txt`) | `make check-clocks`, r22 |
-| Lane clocks insertion and skew | 3.0 ns, 0.5 ns | 1.922 to 2.281 ns, skew 0.102 to 0.241 ns at ss | `make check-clocks`, r22 |
-| `ring_clk` insertion and skew | 3.0 ns, 0.5 ns | 1.888 ns, skew 0.127 ns at ss | `make check-clocks`, r22 |
-| Port budgets: registers on port paths within 0.5 ns (`func`) and 1.5 ns (`scan_shift`) of the mean | 0.5 ns, 1.5 ns | 0.869 ns, the worst of both modes | sign-off `clocks`, r22 |
-| Register clock-pin slew at tt | 150 ps | 122.2 ps worst | sign-off `clocks`, r22 |
-| Slew, capacitance | Liberty's and 0.75 ns | none over either limit at any corner | sign-off `electrical`, r22 |
-| Antenna rule | no net over | none over (312 nets after routing, then 48, 22, 13, 6, 5, 4, 1, 0 over eight rounds of diodes, and none after the slew ECO) | sign-off `antenna`, r22 |
-| Routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | sign-off `routing`, `drc`, `lvs`, r22 |
-| Static IR drop per rail | 3% | 0.047% (0.85 mV) worst rail, with ideal supplies on the met5 pins | sign-off `ir`, r22 |
-| Power (workload run, tt) | recorded | 146.4 mW | sign-off `power`, r22 |
-| Utilization at the start (synthesized cells at scan size and SRAMs over the core) | 46% | 46.10%; 49.68% with the 15,954 cells added by the flow | `make check-util`, r22 |
-| Outline | fixed at RTL freeze, at most 6,320,074 um2 | 3178.60 x 1988.32 um, 6,320,074 um2 | sign-off `goals`, r15 |
-| Units in their regions | every unit's cell inside its region, 10 um allowed for legalization | 47,803 cells held, 135 over an edge by up to 4.96 um | `make check-floorplan`, r12 (the placement of r15) |
-| Scan chains | 12, by domain, every chain shifts, every flop takes its scan input, no link across a `scan_shift` exception | see run r15's record; passes on r22's final netlist | `make check-scan`, r22 |
-| Four-state run | no control output unknown after reset | none unknown | `make check-xstate`, r22 |
-| Lane flush length | from the fourth to the sixteenth lane edge after the later reset | 4 to 15 edges over 252 flushes in twelve bench runs (`runs/r16-flush-length.rst`) | `make check-flush`, r22 |
-| Cells | about 38,000 planned | 47,207 synthesized, buffers and ties aside (47,238 in all) | sign-off `size`, r22 |
-| RTL coverage | 90% of lines and branches | 99.7% lines, 99.7% branches | sign-off `coverage`, r22 (in CI) |
-| Mutants | 85% of all, 70% of control | 100% and 95%; the survivor is proved equivalent (`tests/formal`) | sign-off `mutants`, r22 (in CI) |
+| Sustained throughput (workload run) | at least 990 events per 1,000 core cycles | 997 | sign-off `bench`, r24 |
+| Bench on the RTL | every run passes | 12 of 12 runs (20 items), with the phases of DR18 to DR21, which fail on release 1.1 | sign-off `bench`, r24 (in CI) |
+| Bench on the synthesized and final netlists | every run, 3 random starts and all ones | 24 of 24 items | sign-off `gatesim`, r24 |
+| Lanes six words apart in either order, clocks at different phases (second required result) | passes on both netlists | run `skew` passes from all four starts on both netlists (method in `runs/r09-skewed-lanes-netlists.rst`) | sign-off `gatesim`, r24 |
+| Gray pointer buses, spread and delay at ss and ff (first required result) | 2.0 ns, 10 ns | 16 of 16 pass; worst spread 0.726 ns, worst delay 4.400 ns (`runs/gray_buses.txt`) | `make check-gray`, r24 |
+| Setup, `func` and `scan_shift` | 0 | +0.006 ns, the worst of both modes, `lane_enable` through the deskew's boundary into lane 3's head register (sign-off's record, `runs/signoff.csv`) | sign-off `slack`, r24 |
+| Hold, every mode and corner | 0 | +0.066 ns worst | sign-off `slack`, r24 |
+| `core_clk` insertion and skew, ss and ff | 3.8 ns, 0.7 ns | 3.315 ns, skew 0.376 ns at ss; 1.293 ns, 0.154 ns at ff (`runs/clock_trees.txt`) | `make check-clocks`, r24 |
+| Lane clocks insertion and skew | 3.0 ns, 0.5 ns | 1.934 to 2.080 ns, skew 0.123 to 0.214 ns at ss | `make check-clocks`, r24 |
+| `ring_clk` insertion and skew | 3.0 ns, 0.5 ns | 1.985 ns, skew 0.190 ns at ss | `make check-clocks`, r24 |
+| Port budgets: registers on port paths within 0.5 ns (`func`) and 1.5 ns (`scan_shift`) of the mean | 0.5 ns, 1.5 ns | 0.747 ns, the worst of both modes | sign-off `clocks`, r24 |
+| Register clock-pin slew at tt | 150 ps | 122.2 ps worst | sign-off `clocks`, r24 |
+| Slew, capacitance | Liberty's and 0.75 ns | none over either limit at any corner | sign-off `electrical`, r24 |
+| Antenna rule | no net over | none over (307 nets after routing, then 36, 14, 7, 2 and 0 over five rounds of diodes, and 2 then 0 after the slew ECO) | sign-off `antenna`, r24 |
+| Routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes, density not checked) | sign-off `routing`, `drc`, `lvs`, r24 |
+| Static IR drop per rail | 3% | 0.025% (0.45 mV) worst rail, with ideal supplies on the met5 pins | sign-off `ir`, r24 |
+| Power (workload run, tt) | recorded | 110.7 mW, with 0.56 mW added to each SRAM's Liberty power (146.4 mW in run r22 with 5 mW added) | sign-off `power`, r24 |
+| Utilization at the start (synthesized cells at scan size and SRAMs over the core) | 46% | 46.14%; 49.72% with the 15,888 cells added by the flow | `make check-util`, r24 |
+| Outline | fixed at RTL freeze, at most 6,320,074 um2 | 3178.60 x 1988.32 um, 6,320,074 um2 | sign-off `goals`, r24 |
+| Units in their regions | every unit's cell inside its region, 10 um allowed for legalization | 47,981 cells held, 129 over an edge by up to 4.24 um | `make check-floorplan`, r24 |
+| Scan chains | 12, by domain, every chain shifts, every flop takes its scan input, every link with a plain hold check, no `scan_shift` exception joining flops of one domain | 651 flops on each lane chain, 697 on the ring's, 1,388 or 1,389 on the core's; 13,009 of 13,009 links, 39 exceptions read | `make check-scan`, r24 |
+| Four-state run | no control output unknown after reset | none unknown | `make check-xstate`, r24 |
+| Lane flush length | from the fourth to the sixteenth lane edge after the later reset | 4 to 15 edges over 324 flushes in twelve bench runs (method in `runs/r16-flush-length.rst`) | `make check-flush`, r24 |
+| Cells | about 38,000 planned | 47,442 synthesized, buffers and ties aside (47,469 in all) | sign-off `size`, r24 |
+| RTL coverage | 90% of lines and branches | 99.7% lines, 99.7% branches | sign-off `coverage`, r24 (in CI) |
+| Mutants | 85% of all, 70% of control | 100% and 95%; the survivor is proved equivalent (`tests/formal`) | sign-off `mutants`, r24 (in CI) |
 
 Figures that rest on the SRAM's timing are estimates, because the SRAM has a
 typical Liberty view only; its arcs carry a 10% derate. The block is flat:
@@ -71,7 +69,7 @@ tt, and `electrical` holds every pin to 0.75 ns.
 
 ## RTL after freeze
 
-The RTL was frozen at a2171f7 (run r11). Three changes followed, each with its
+The RTL was frozen at a2171f7 (run r11). These changes followed, each with its
 reason:
 - DR12 (c9fd0d5): the router's cycle-3 broadcast register moves into each
   zone slice and readout pipe, since with every unit in its region the
@@ -90,15 +88,36 @@ reason:
   edge after its acknowledge falls. Bench run `reset_core` sends code errors
   at the first three lane edges after such resets and fails on the earlier
   lane.
+- DR18 to DR23 (46c794f), defects of release 1.1: a stopped clock on the
+  only live lane held every lane up, excused lanes never rejoined once no
+  live lane was left, a lane within the skew allowance that rejoined in
+  short shots was thrown a shot further at every boundary, an idle level
+  below 3 emptied a lane that sent idles, and `idle_level` and the lane
+  reset's assertion reached the lane's write decision unsynchronized. The
+  deskew keeps a marker one shot ahead through a boundary, judges a live
+  lane against waiting lanes at the next shot's marker, and lifts the
+  excuses when no candidate would be left; idles are kept below the larger
+  of `idle_level` and 12; a synchronizer carries `idle_level` into each
+  lane, and the lane reset is sampled at assertion too. Bench phases in runs
+  `errors`, `skew`, `backpressure`, `reset_lane` and `reset_power` fail on
+  release 1.1 and pass now. The idle-level hold exception ends at the
+  synchronizer, and the scan check reads every `scan_shift` exception from
+  the constraints (it fails on release 1.1's scan database).
 
 ## Releases
 
-Release 1.1 is **signed off**. Its figures are run r23's, the `make
-signoff` from a clean checkout above, and on its database `signoff run
-signoff/rossland_esr.toml --release` ended in `SIGNOFF PASS rossland_esr:
-30 passed`. `doc/release_notes.rst` lists its changes since 1.0 and its
-known limits. The release commit is 0b78d58 ("Release 1.1 of rossland_esr,
-signed off").
+Release 1.1.1 is **signed off**. Its figures are run r24's, above, and
+on its database `signoff run signoff/rossland_esr.toml --release` ended in
+`SIGNOFF PASS rossland_esr: 30 passed` (record 16 of 16 against
+`runs/signoff.csv`). `doc/release_notes.rst` lists its changes since 1.1
+and its known limits. The release is the commit "Release 1.1.1 of
+rossland_esr, signed off".
+
+Release 1.1 (commit 0b78d58, run r23) was signed off, but has the defects
+DR18 to DR23, found after its sign-off and mended in 1.1.1; use 1.1.1. Its
+database is not kept. The ECO rounds of `flow/eco.tcl` (`ECO = 1`) last ran
+in runs r15 and r18 and stay in the tree, off; the slew ECO runs in the
+build.
 
 Release 1.0 (commit 394ce80, "Release 1.0 of rossland_esr, not signed
 off") was **not signed off**: sign-off's verdict on its database (run r15)
@@ -110,30 +129,40 @@ the release notes.
 
 Closed: the specification, interface and models; the bench (twelve runs,
 with checks of the six-cycle limit, the bucket loop and both stale-acknowledge
-cases); the RTL; the constraints of both modes, every crossing exception in
-`scan_shift` backed by the scan shift run's assertion and by the check that
-no chain links its registers; the floorplan with its regions and check; the
+cases, and the phases of DR18 to DR21); the RTL, with the defects DR18 to
+DR23 of release 1.1 mended; the constraints of both modes, every crossing
+exception in `scan_shift` backed by the scan shift run's assertion and by the
+scan check, which reads every exception from the constraints; the floorplan with its regions and check; the
 flow from synthesis to GDS, its stages written atomically and stopped with
 make; every clock tree within its insertion and skew limits at ss and ff in
-both modes, and the port budgets (run r22); setup and hold in every mode and
-corner; slew, capacitance and the antenna rule (run r22); DRC, LVS and IR drop; both required results on the final layout
-(Gray buses, skewed lanes); the hand-off views with their read-back
+both modes, and the port budgets; setup and hold in every mode and corner;
+slew, capacitance and the antenna rule; DRC, LVS and IR drop; both required
+results on the final layout (Gray buses, skewed lanes), all on run r24; the hand-off views with their read-back
 (`make handoff`); the project's own checks, each seen to fail once on a bad
 input; the mutant survivors, killed or proved equivalent, and the lane's
 `lane_ack` term in its write permission, which a mutant could drop unseen by
 the bench, proved covered by the other terms (`tests/formal`); the lane
-flush length (DR17); `make signoff` from a clean checkout (run r23).
+flush length (DR17); `make signoff` from a clean checkout (run r23, release
+1.1).
 
 Open:
-- The cell count is 24% over the plan's estimate at the smallest accepted
+- The setup margin is +0.006 ns (run r24), on the path from the
+  configuration copy's `lane_enable` across the block to the deskew's
+  boundary and into lane 3's head register. Registering `lane_enable` beside
+  the deskew would remove the long wire from it; not done.
+- Run r24 was made at 10 threads in a build folder that began empty, but
+  not from a clean clone; no clean-checkout rebuild of it was made.
+- Lane 3's out-of-alignment drops in the bench's three reset sweeps are not
+  checked, and the lane reset tearing of DR22 is mended by design with no
+  test or proof that shows the torn write.
+- The cell count is 25% over the plan's estimate at the smallest accepted
   `WINDOW`; the lock's planned size (76,000) is twice the requirements'
   "about 38,000", which no check fails.
-- CI took 19 to 31 minutes (runs c05 to c13) with its parts one after
-  another; with the RTL checks beside the flow to placement it took 16
-  minutes (run c14, flow at 4 threads, on a machine shared with another
-  flow run) and 15 minutes (run c15 on 7657c24, default threads), under the
-  20 aimed at. Global placement and its repair are
-  most of it, so a slower machine can still pass 20.
+- CI took 15 to 16 minutes with the RTL checks beside the flow to placement
+  (runs c14, c15), and 22 and 20 minutes with the new bench phases on a
+  machine shared with a layout run (run c16) and with a sign-off run (run
+  c17 on d2f238c, default threads), about the 20 aimed at. Global placement
+  and its repair are most of it, so a slower machine can pass 20.
 
 ## Using it
 
