@@ -90,8 +90,8 @@ frozen, rebuilt, levels, faults, record``, with its lock check passed.
 read each back. On the same database ``signoff run
 signoff/rossland_esr.toml --release`` ended in ``SIGNOFF PASS rossland_esr:
 30 passed; not applicable: frozen, rebuilt, levels, faults``, its record
-check passing all 16 items against ``runs/signoff.csv``. The release is the
-commit "Release 1.1.1 of rossland_esr, signed off".
+check passing all 16 items against ``runs/signoff.csv``. The release commit
+is ``ed661c7`` ("Release 1.1.1 of rossland_esr, signed off").
 
 Known limits
 ~~~~~~~~~~~~

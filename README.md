@@ -110,8 +110,8 @@ Release 1.1.1 is **signed off**. Its figures are run r24's, above, and
 on its database `signoff run signoff/rossland_esr.toml --release` ended in
 `SIGNOFF PASS rossland_esr: 30 passed` (record 16 of 16 against
 `runs/signoff.csv`). `doc/release_notes.rst` lists its changes since 1.1
-and its known limits. The release is the commit "Release 1.1.1 of
-rossland_esr, signed off".
+and its known limits. The release commit is ed661c7 ("Release 1.1.1
+of rossland_esr, signed off").
 
 Release 1.1 (commit 0b78d58, run r23) was signed off, but has the defects
 DR18 to DR23, found after its sign-off and mended in 1.1.1; use 1.1.1. Its
