@@ -534,6 +534,16 @@ class Lane:
         self.off_until = max(self.off_until, int(until_ps // CORE_PS) + 1)
 
 
+def following_tag(tag, reference):
+    """A marker tag 1 to 15 shots after the reference tag."""
+    return 1 <= (tag - reference) % 64 <= 15
+
+
+def behind_tag(tag, reference):
+    """A marker tag of the reference shot or of the 16 shots before it."""
+    return (tag - reference) % 64 == 0 or (tag - reference) % 64 >= 48
+
+
 class Core:
     """Cycle model of the lanes, the deskew and the filing, under one timing variant."""
 
@@ -737,9 +747,9 @@ class Core:
             live = [number for number, lane in enumerate(lanes) if lane.state == "live"]
             excused = []
             if not all(shows_marker(number) for number in live):
-                # In a shot only live lanes are judged, by the live lanes and the lanes at the next shot's marker
+                # In a shot only live lanes are judged, by the live lanes and the lanes at a following shot's marker
                 following = [number for number, lane in enumerate(lanes) if lane.state == "waiting"
-                             and shows_marker(number) and head_tag(number) == (current.tag + 1) % 64]
+                             and shows_marker(number) and following_tag(head_tag(number), current.tag)]
                 crowded = any(held[number] >= 9 for number in live + following)
                 excused = [number for number in live if not held[number] and crowded]
             elif any(held[number] >= 9 for number in candidates):
@@ -757,12 +767,12 @@ class Core:
                         lane.excused = False
                         candidates.append(number)
 
-            # Waiting lanes drop words up to a marker of another shot
+            # Waiting lanes drop words up to a marker that is not behind the current shot
             for number, lane in enumerate(lanes):
                 if lane.state != "waiting" or not held[number]:
                     continue
                 _, ctrl, data, kind = lane.buffer[0]
-                if kind == MARKER and (current is None or (data & 63) != current.tag):
+                if kind == MARKER and (current is None or not behind_tag(data & 63, current.tag)):
                     continue
                 pop(number)
                 held[number] -= 1
@@ -779,10 +789,10 @@ class Core:
             if cycle >= busy_until and not merging:
                 heads = {number: lanes[number].buffer[0] for number in candidates if held[number]}
                 if candidates and all(number in heads and heads[number][3] == MARKER for number in candidates):
-                    # A lane at the marker after the others' keeps it and joins at the next boundary
+                    # A lane at a later shot's marker than another's keeps it and joins when the shots reach it
                     tags = {number: heads[number][2] & 63 for number in candidates}
                     ahead = [number for number in candidates
-                             if any(tags[number] == (tags[other] + 1) % 64 for other in candidates)]
+                             if any(following_tag(tags[number], tags[other]) for other in candidates)]
                     joining = [number for number in candidates if number not in ahead]
                     tag = tags[joining[0]]
                     for number in joining:

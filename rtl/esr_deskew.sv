@@ -45,12 +45,14 @@ module esr_deskew (
   logic [3:0]      at_marker;
   logic            shot_current;
   logic [5:0]      shot_tag;
-  logic [5:0]      next_tag;
+  logic [3:0][5:0] tag_distance;
+  logic [3:0]      behind;
   logic [3:0]      next_marker;
 
   // Shot boundary
   logic            boundary;
-  logic [3:0][5:0] tag_after;
+  logic [3:0][3:0][5:0] tag_lead;
+  logic [3:0][3:0] leads;
   logic [3:0]      ahead;
   logic [3:0]      first_candidate;
   logic [3:0][5:0] candidate_tag;
@@ -92,12 +94,16 @@ module esr_deskew (
   assign live_now = live & ~off;
   assign waiting = ~off & ~live;
 
-  // A waiting lane stops at a marker of another shot and discards the rest
-  assign next_tag = shot_tag + 6'd1;
-
+  // A waiting lane discards up to a marker that is not behind the current
+  // shot. Tags from 16 below the current one up to it are behind, so that a
+  // lane that trails within its skew allowance passes the markers of shots
+  // that the live lanes have already begun, however short the shots are.
+  // Tags 1 to 15 above it are the shots that follow.
   for (genvar k = 0; k < 4; k++) begin : g_wait
-    assign new_marker[k] = is_marker[k] && (!shot_current || marker_tag[k] != shot_tag);
-    assign next_marker[k] = is_marker[k] && shot_current && marker_tag[k] == next_tag;
+    assign tag_distance[k] = marker_tag[k] - shot_tag;
+    assign behind[k] = tag_distance[k] == 6'd0 || tag_distance[k][5:4] == 2'b11;
+    assign new_marker[k] = is_marker[k] && (!shot_current || !behind[k]);
+    assign next_marker[k] = is_marker[k] && shot_current && tag_distance[k] != 6'd0 && tag_distance[k][5:4] == 2'b00;
   end
 
   assign discard = waiting & head_valid & ~new_marker;
@@ -108,23 +114,18 @@ module esr_deskew (
   assign at_marker = (live_now & is_marker) | (waiting & new_marker);
   assign boundary = |candidate && (candidate & ~at_marker) == 4'b0000;
 
-  // Hold back a candidate whose marker is one shot after another candidate's.
-  // It keeps its marker through the boundary and joins at the next one, so
-  // that a lane within the skew allowance that stopped at the following
-  // shot's marker is not thrown a shot further on.
-  for (genvar k = 0; k < 4; k++) begin : g_ahead
-    assign tag_after[k] = marker_tag[k] + 6'd1;
-  end
-
-  always_comb begin
-    ahead = '0;
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (j != k && candidate[j] && marker_tag[k] == tag_after[j]) begin
-          ahead[k] = candidate[k];
-        end
-      end
+  // Hold back a candidate whose marker is 1 to 15 shots after another
+  // candidate's. It keeps its marker through the boundary and joins when the
+  // shots reach its tag, so that a lane within the skew allowance that
+  // stopped at a later shot's marker is not thrown further on. With four
+  // lanes and at most 15 shots between two of them, some candidate is always
+  // left that is not ahead.
+  for (genvar k = 0; k < 4; k++) begin : g_lead
+    for (genvar j = 0; j < 4; j++) begin : g_other
+      assign tag_lead[k][j] = marker_tag[k] - marker_tag[j];
+      assign leads[k][j] = j != k && tag_lead[k][j] != 6'd0 && tag_lead[k][j][5:4] == 2'b00;
     end
+    assign ahead[k] = candidate[k] && |(leads[k] & candidate);
   end
 
   // Take the tag of the lowest-numbered candidate that is not held back
@@ -142,8 +143,8 @@ module esr_deskew (
 
   // Excuse an empty candidate while another holds nine words or more. In a
   // shot a live lane is judged against the live lanes and the lanes that
-  // wait at the next shot's marker, excused or not, but not against a lane
-  // at a marker of any other tag, which has run beyond its skew. Every
+  // wait at a following shot's marker, excused or not, but not against a
+  // lane at a marker of any other tag, which has run beyond its skew. Every
   // candidate counts once all live lanes wait at their markers; a waiting
   // lane is judged only then, since the backlog of a held-up boundary would
   // otherwise excuse it again at once.
