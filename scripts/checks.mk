@@ -32,13 +32,20 @@ XSTATE_PATCH ?=
 # limit of 16 lane edges, and a low one shows the check failing
 FLUSH_LIMIT ?=
 
+# Lane reset assertion in the final database, or in the flat netlist
+# LANE_RESET_NETLIST; LANE_RESET_FOLDER replaces build/checks/lane_reset as
+# the scratch folder
+LANE_RESET_DB ?= $(CHECK_BUILD)/final.odb
+LANE_RESET_NETLIST ?=
+LANE_RESET_FOLDER ?=
+
 # Utilization; UTIL_FAULT=1 checks a copy of the first database with a smaller core
 UTIL_DBS ?= $(CHECK_BUILD)/placed.odb $(CHECK_BUILD)/final.odb
 UTIL_FAULT ?=
 
-.PHONY: checks check-clocks check-gray check-scan check-xstate check-flush check-util
+.PHONY: checks check-clocks check-gray check-scan check-xstate check-flush check-lane-reset check-util
 
-checks: check-clocks check-gray check-scan check-xstate check-flush check-util
+checks: check-clocks check-gray check-scan check-xstate check-flush check-lane-reset check-util
 
 check-clocks:
 	$(CHECK_PYTHON) scripts/check_clocks.py --spef $(CHECK_SPEF_DIR) $(if $(CLOCKS_DB),--database $(CLOCKS_DB))
@@ -57,6 +64,10 @@ check-xstate:
 
 check-flush:
 	$(CHECK_PYTHON) scripts/check_flush.py $(if $(FLUSH_LIMIT),--limit $(FLUSH_LIMIT))
+
+check-lane-reset:
+	$(CHECK_PYTHON) scripts/check_lane_reset.py --database $(LANE_RESET_DB) \
+		$(if $(LANE_RESET_NETLIST),--netlist $(LANE_RESET_NETLIST)) $(if $(LANE_RESET_FOLDER),--folder $(LANE_RESET_FOLDER))
 
 check-util:
 	$(CHECK_PYTHON) scripts/check_util.py --netlist $(CHECK_SYNTH) $(addprefix --database ,$(UTIL_DBS)) \
