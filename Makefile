@@ -13,7 +13,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: ci ci-function ci-early test bench signoff
+.PHONY: ci ci-function ci-early test bench sweep signoff
 
 # Run the checks that every landing must pass. The RTL checks run beside
 # the flow to placement, which they share nothing with; each part's output
@@ -22,9 +22,11 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 	$(MAKE) ci-early
 
-# Check the lock, design, bench and mutants on the RTL
+# Check the lock, design, bench and mutants on the RTL, then the bench runs
+# of the rejoin sweep
 ci-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(MAKE) sweep
 
 # Hold the placed database's constraints and taps to the limits
 ci-early: $(PLACED_ODB)
@@ -40,6 +42,13 @@ signoff:
 # Run the bench alone, without mutants
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Run the rejoin sweep's case files on the testbench. Sign-off's bench takes
+# at most twelve runs, and the sweep needs more shot tags than they hold.
+# SWEEP_RTL names a folder with other RTL to run it on.
+SWEEP_RTL ?=
+sweep:
+	python3 scripts/bench_sweep.py $(if $(SWEEP_RTL),--rtl $(SWEEP_RTL))
 
 test: ci
 

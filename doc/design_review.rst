@@ -9,7 +9,7 @@ the revised plan and the figures of the first full layout. Each finding below
 gives its failing case, its severity, the fix taken and the test or run that
 covers it. Where the coverage is still open, the table says so. Rows DR18 to
 DR23 are defects of release 1.1, found after its sign-off and mended
-after it.
+after it, and row DR24 is a defect of release 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,8 @@ after it.
      - serious
      - A candidate whose marker tag is one more than another candidate's is
        ahead: it keeps its marker through the boundary and joins at the next
-       one, and the new tag comes from a candidate that is not ahead.
+       one, and the new tag comes from a candidate that is not ahead. DR24
+       widens the rule.
      - Bench runs ``skew`` (enable), ``backpressure`` and ``reset_lane``
        (lane resets at each word), ``reset_power`` (core resets at each word)
    * - DR21
@@ -252,7 +253,10 @@ after it.
      - A two-flop synchronizer carries ``idle_level`` into each lane, and the
        lane reset synchronizer samples the pin at assertion too.
      - Sign-off's crossing check (the level is now a synchronized crossing);
-       bench runs ``reset_lane`` and ``reset_power``
+       ``make check-lane-reset`` (the lane registers' asynchronous reset must
+       come from registers of the lane clock with none of their own; it fails
+       on release 1.1, naming both synchronizer stages and ``lane_req`` of each
+       lane); bench runs ``reset_lane`` and ``reset_power``
    * - DR23
      - The idle-level hold exception ended at every cell of the lane units,
        core-clocked registers included, so a scan chain link from the copy
@@ -262,3 +266,21 @@ after it.
      - The exception ends at the synchronizer's first stage, and the scan
        check reads every ``scan_shift`` exception from the constraints.
      - ``make check-scan``
+   * - DR24
+     - Lane 3 six words ahead or behind in shots of 2 to 5 words, enabled or
+       out of a lane or core flush. Ahead, its markers of the next two shots
+       had gone by, so it stopped at a marker two shots after the others'.
+       Behind, it stopped at the marker of a shot older than the current one.
+       Only a tag one more than another candidate's was held back, so the
+       lane lost its marker at the boundary and stopped as far off at every
+       later boundary while the shots stayed short.
+     - serious
+     - A waiting lane passes markers from 16 shots behind the current shot up
+       to it. A candidate whose marker is 1 to 15 shots ahead of another's
+       keeps it through the boundary and joins when the shots reach its tag,
+       and a waiting lane at a following shot's marker counts in the
+       eight-word rule.
+     - The bench sweep of ``make sweep``: 38 runs ``rejoin_enable_N``,
+       ``rejoin_lane_N`` and ``rejoin_core_N`` (shots of 2 to 9 words, lane 3
+       six words ahead and behind, the event at every word). 15 of the runs,
+       45 of the 264 cases, fail on release 1.1.1.

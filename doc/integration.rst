@@ -302,7 +302,7 @@ A reset of one domain alone is allowed at any time.
      - 2 ``rx_clkk`` cycles, with ``rx_clkk`` running
      - Synchronized on both edges. The flush of the lane buffer starts at the
        second ``rx_clkk`` edge after the pin falls, and the lane joins at its
-       first shot marker after the flush.
+       first shot marker after the flush that is not behind the current shot.
    * - ``ring_rst_n``
      - 3 ``ring_clk`` cycles
      - Synchronized on both edges. The first ring command taken is the one

@@ -204,16 +204,21 @@ The core keeps each lane in one of three states.
    * - waiting
      - Not part of the current shot
      - Words are discarded, events counted as out-of-alignment drops, until
-       a marker whose tag differs from the current shot's tag reaches the
-       head, where the lane stops and waits. While no shot is current the
-       lane stops at any marker.
+       a marker that is not behind the current shot reaches the head, where
+       the lane stops and waits. While no shot is current the lane stops at
+       any marker.
    * - live
      - Part of the current shot
      - Words are taken in word step
 
 A lane becomes waiting when it is enabled, when the core's side of its flush
-ends, and when it is left out of a shot. After a core reset every lane is
-waiting and no shot is current.
+ends, and when it is left out of a shot. After a core reset every lane is off
+until its flush ends and then waiting, and no shot is current.
+
+**Shot order.** Shot tags count up by one modulo 64. A marker is behind the
+current shot when its tag is the current tag or up to 16 less, and it belongs
+to a following shot when its tag is 1 to 15 more (modulo 64). Likewise one
+marker is ahead of another when its tag is 1 to 15 more.
 
 **Word step.** While a shot is current, a round takes exactly one word from
 every live lane whose head is not a marker, and only when every live lane
@@ -226,27 +231,27 @@ mismatch.
 
 **Shot boundary.** The candidates are the live lanes and the waiting lanes
 that are not excused. A boundary is made when every candidate shows a marker
-at its head and there is at least one candidate. A candidate whose marker tag
-is one more (modulo 64) than another candidate's is ahead. It keeps its
-marker, counts no misalignment and is waiting after the boundary, so it
-normally joins at the next one. The new shot's tag is the tag of the
-lowest-numbered candidate that is not ahead. The candidates that are not ahead
+at its head and there is at least one candidate. A candidate whose marker is
+ahead of another candidate's marker keeps it, counts no misalignment and is
+waiting after the boundary, so it joins when the shots reach its tag. Four
+tags can never each be ahead of another, so some candidate is always held
+back by none. The new shot's tag is the tag of the lowest-numbered candidate
+that is not held back. The candidates that are not held back
 pop their markers together. Those with the new tag become live, and the others
 become waiting and count one misalignment each. Excused lanes stay waiting and
 lose their excuse. The boundary sends a shot token down the pipeline in place
 of an event.
 
-The deskew uses the order of the shot tags only to recognise a marker of the
-next shot. With tags in another order, every candidate that does not join
-pops its marker and counts a misalignment, unless its tag happens to be one
-more than another candidate's.
+With tags in another order, a waiting lane also passes a marker whose tag
+happens to lie up to 16 below the current one, and a candidate that does not
+join pops its marker and counts a misalignment unless its marker happens to
+be ahead of another candidate's.
 
 **Eight-word rule.** A lane's words are counted as the core sees them, head
 included. While some live lane does not show a marker, only live lanes are
 judged. A live lane that holds no word is then excused when another live lane
-holds nine words or more, or when a waiting lane whose head is a marker of the
-next shot (the current tag plus one, modulo 64) does, whether that lane is
-excused or not. Once every live lane waits at its marker, or no lane is live,
+holds nine words or more, or when a waiting lane whose head is a marker of a
+following shot does, whether that lane is excused or not. Once every live lane waits at its marker, or no lane is live,
 every candidate is judged, and a candidate that holds no word is excused when
 another candidate holds nine words or more. A waiting lane is judged only
 then, so that the backlog left by a boundary that was held up never excuses a
@@ -261,8 +266,11 @@ same holds when a ``lane_enable`` update disables the last candidate.
 
 A lane whose clock stops therefore holds up the others by at most eight words,
 also when it is the only live lane, and only its own events are lost. A lane
-within six words of skew, in either direction, rejoins at its next marker
-when it is enabled or when its flush ends, for shots of any length.
+within six words of skew, in either direction, rejoins at its first marker
+that is not behind the current shot when it is enabled or when its flush
+ends, for shots of any length. Six words of skew and the nine words that a
+held-up boundary can leave span at most 15 shots of one word, so they lie
+within the windows of the shot order.
 
 The floor of 12 on the idle level lies above six words of skew, the three
 words of pointer lag and the nine words that a held-up boundary can leave, so
@@ -540,7 +548,8 @@ copy's fields take effect as follows.
    * - ``s1``, ``s2``, ``tolerance``, ``separation``, ``threshold``
      - stored with the half at the next token, for the shot that it starts
    * - ``lane_enable``
-     - at once in the deskew; a lane that is enabled rejoins at its next marker
+     - at once in the deskew; a lane that is enabled rejoins at its first
+       marker that is not behind the current shot
    * - ``idle_level``
      - in the lanes within three ``rx_clkk`` cycles
 
@@ -592,10 +601,11 @@ reset is not seen while the lane clock is stopped.
 
 A lane is off while the core's side of any flush of it is in progress. The
 deskew takes the lane back as waiting up to three ``rx_clkk`` cycles before
-its flush ends, so a boundary in that time can excuse it. Such a boundary
-waits for the lane, holds the other lanes up by at most eight words and
-excuses the lane with one misalignment. No other lane loses an event, and the
-lane still rejoins at its first marker after the flush.
+its flush ends, so a boundary in that time waits for it and holds the other
+lanes up by at most eight words. The lane joins that boundary if its marker
+comes in time, and is otherwise excused with one misalignment. No other lane
+loses an event, and the lane still rejoins at its first marker after the
+flush that is not behind the current shot.
 
 Words that arrive at a lane before its flush ends are discarded, and a flush
 never ends before the fourth ``rx_clkk`` edge after its reset ends. With both
@@ -662,9 +672,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - While the core's side of the flush is in progress the lane is off and
        the other lanes form the boundary without it. For up to three
        ``rx_clkk`` cycles before the flush ends the lane is waiting, so a
-       boundary in that time waits for it, holds the other lanes up by at most
-       eight words and excuses it with one misalignment. No other lane loses
-       an event, and the lane rejoins at its first marker after the flush.
+       boundary in that time waits for it and holds the other lanes up by at
+       most eight words. The lane joins it if its marker comes in time, and is
+       otherwise excused with one misalignment. No other lane loses an event,
+       and the lane rejoins at its first marker after the flush that is not
+       behind the current shot.
    * - ``idle_level`` update against a lane write
      - The lane's synchronizer may show a mix of the old and new levels for
        one ``rx_clkk`` edge, which only decides whether an idle is kept

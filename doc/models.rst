@@ -72,8 +72,10 @@ reset, and the core settles between two lane edges. Samples are exact, and the
 buffer pointers are renamed so that an idle lane's read pointer is 0.
 
 In both lane start states the deskew follows the interface document, Deskew
-and merge. In a shot, a live lane is judged against the live lanes alone, and
-once every live lane waits at its marker, every candidate counts.
+and merge, without its shot order, which four tags cannot hold. A waiting
+lane stops at any marker of another shot, and no candidate is held back. In a
+shot, a live lane is judged against the live lanes alone, and once every live
+lane waits at its marker, every candidate counts.
 
 In *zone halves*, the broadcast register carries events and tokens in any
 order to one zone slice and its pipe, the correlator takes a summary at any
@@ -244,6 +246,9 @@ The models check the protocol, not the RTL, and leave out the following.
   the pipeline model, resets, the lanes and the deskew.
 - The sorter and the correlator's scoring. The correlator only takes summaries.
 - Throughput. The merge of one event per cycle is not modelled.
+- The deskew's shot order, the judging of a live lane against lanes that wait
+  at a following shot's marker, and the lifting of excuses when no candidate
+  would be left. The bench checks them.
 
 Because of these limits, the numbers of edges in the bounded checks are model
 figures. Measure the flush length and the transfer time on the bench.
@@ -409,6 +414,23 @@ exact with lane 3 live. Its out-of-alignment drops in the reset sweeps are
 not checked, because the model's timing variants do not bracket where in a
 short shot the flush ends. Idle levels 1, 0 and 2 with one lane idle in
 mid-shot must file every event.
+
+**Lane 3 rejoining in short shots (runs** ``rejoin_enable_N``,
+``rejoin_lane_N``, ``rejoin_core_N`` **of** ``make sweep`` **).** Lane 3 runs
+six words ahead of the other lanes or six words behind them. At each word of
+shots of 2 to 9 words it is enabled by a ring update, reset by ``rx_rst_n3``
+for two to three lane cycles, or flushed with every lane by a core reset of
+two to four core cycles. The event is timed on the late lane. Short shots
+follow until the flush or the update is over and two more have passed, and
+the 60-word shot after them must be exact with every event of lane 3 filed,
+which the generator also asserts from the model's own filing under every
+variant. The 88 cases of each event take 11, 13 and 14 runs, because a run
+has 64 shot tags, so the sweep runs beside sign-off's twelve runs. After a
+reset the short shots are checked only for form, since the deskew can take a
+lane back up to three lane cycles before its flush ends and the model takes
+it back only when the flush has ended. The flushed lanes' out-of-alignment
+drops and the lost shots are not checked. Release 1.1.1 fails 15 of the 38
+runs, 45 of the 264 cases.
 
 **Sorter depth and stream timing (run** ``corners`` **).** An event eight
 places late in every zone must be put in order, so the third photon of its

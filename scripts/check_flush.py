@@ -2,7 +2,6 @@
 """Lane flush length in every run of the testbench."""
 
 import argparse
-import json
 import re
 import shutil
 
@@ -28,49 +27,18 @@ if arguments.limit < FIRST_EDGE:
 elif arguments.limit != LAST_EDGE:
     check.note(f"upper limit set to {arguments.limit} lane edges")
 
-# Read the design and its testbench
-design_file = check.need_file(ROOT / "design.json", "design file")
-try:
-    design = json.loads(design_file.read_text())
-    bench = design["bench"]
-    rtl = [check.need_file(ROOT / name, "RTL file") for name in design["files"]]
-    bench_files = [check.need_file(ROOT / name, "testbench file") for name in bench["files"]]
-    runs = list(bench["plusargs"])
-    period = design["clocks"][0]["period_ns"]
-except (ValueError, KeyError, IndexError, TypeError) as error:
-    check.stop(f"{show(design_file)} does not give the design and its testbench: {error}")
 probe = check.need_file(ROOT / "scripts/flush_probe.sv", "flush probe")
-sram = check.need_file(checklib.SRAM_MODEL, "SRAM model")
-if not runs:
-    check.stop(f"{show(design_file)} lists no testbench run")
-
 folder = SCRATCH / "flush"
 if folder.exists():
     shutil.rmtree(folder)
 folder.mkdir(parents=True)
 
 # Build the testbench with the probes bound in, as sign-off builds it
-check.step(f"build {bench['top']} in Verilator with {show(probe)}")
-version = check.run(["verilator", "--version"], folder / "version.log", timeout=60).strip()
-check.say(version)
-defines = [f"-D{name}" for name in (design.get("defines") or []) + (bench.get("defines") or [])]
-includes = [f"-I{ROOT / name}" for name in (design.get("inc") or []) + (bench.get("inc") or [])]
-packages = [path for path in bench_files if path.name.endswith("_pkg.sv")]
-others = [path for path in bench_files if path not in packages]
-command = ["verilator", "--timing", "--timescale", bench.get("timescale") or "1ns/1ps",
-           "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-           "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", *defines,
-           "--cc", "--main", "--exe", "--prefix", "Vbench", "--top-module", bench["top"], "-o", "bench",
-           "--Mdir", str(folder / "obj"), "--x-initial", "unique", "--x-assign", "unique",
-           "--output-groups", str(JOBS), "--output-split-cfuncs", "1000", "--verilate-jobs", str(JOBS),
-           f"-I{ROOT / 'tb'}", f"-I{ROOT / 'rtl'}", f"-I{ROOT}", *includes,
-           *map(str, packages), str(probe), str(sram), *map(str, rtl), *map(str, others)]
-output = check.run(command, folder / "build.log", timeout=900, show_lines=r"%Error")
-if "%Error" in output:
-    check.stop(f"the testbench does not build; see {show(folder / 'build.log')}")
-check.run(["make", "-s", "-C", str(folder / "obj"), "-f", "Vbench.mk", "-j", str(JOBS),
-           "OPT_FAST=-O1", "OPT_GLOBAL=-O1", "OBJCACHE="], folder / "compile.log", timeout=1800)
-binary = check.need_file(folder / "obj/bench", "testbench binary")
+bench = checklib.Bench(check)
+runs = bench.runs
+if not runs:
+    check.stop("design.json lists no testbench run")
+binary = bench.build(folder, [probe], jobs=JOBS)
 
 # Flush lines of the probes
 flush_line = re.compile(r"FLUSH lane (\d) start ([-\d.]+) release ([-\d.]+) after (lane|core|both|none) "
@@ -105,9 +73,7 @@ for plusargs in runs:
     name = ",".join(argument.lstrip("+") for argument in plusargs.split())
     check.step(f"run {name}")
     log = folder / "runs" / f"{name}.log"
-    command = ["prlimit", "--fsize=50000000", "--core=0", "--stack=1000000000", str(binary),
-               "+verilator+seed+1", *plusargs.split(), f"+period_ns={period:g}"]
-    output = check.run(command, log, timeout=600)
+    output = check.run(bench.command(binary, plusargs), log, timeout=600)
 
     flushes = []
     lanes = []

@@ -1,5 +1,6 @@
 """Shared parts of the project's own checks."""
 
+import json
 import os
 import pathlib
 import queue
@@ -71,10 +72,11 @@ class Check:
         print(f"PASS {self.name}: {seconds:.0f} s{extra}", flush=True)
         sys.exit(0)
 
-    def run(self, command, log, timeout, env=None, show_lines=None, cwd=ROOT):
+    def run(self, command, log, timeout, env=None, show_lines=None, cwd=ROOT, any_status=False):
         """Run a tool, keep its log, show the lines that show_lines matches, and return its output.
 
-        A non-zero exit, a crash or a time-out ends the check.
+        A time-out ends the check, and so do a non-zero exit and a crash unless any_status is given, when the
+        caller judges the output.
         """
         log = pathlib.Path(log)
         log.parent.mkdir(parents=True, exist_ok=True)
@@ -109,7 +111,7 @@ class Check:
                     process.wait()
                     self.stop(f"{command[0]} timed out after {timeout} s; see {show(log)}")
             process.wait()
-        if process.returncode != 0:
+        if process.returncode != 0 and not any_status:
             tail = "".join(lines[-5:]).strip().replace("\n", " | ")
             self.stop(f"{command[0]} ended with status {process.returncode}: {tail}; see {show(log)}")
         return "".join(lines)
@@ -270,3 +272,53 @@ def write_port_shim(netlist, path, top="rossland_esr"):
 
 def cell_models():
     return [CELL_MODELS / "primitives.v", CELL_MODELS / "sky130_fd_sc_hd.v"]
+
+
+class Bench:
+    """The testbench and RTL that design.json names, built in Verilator as sign-off builds them."""
+
+    def __init__(self, check, rtl_folder=None):
+        self.check = check
+        design_file = check.need_file(ROOT / "design.json", "design file")
+        try:
+            design = json.loads(design_file.read_text())
+            self.bench = design["bench"]
+            rtl_root = pathlib.Path(rtl_folder).resolve() if rtl_folder else ROOT
+            self.rtl = [check.need_file(rtl_root / name, "RTL file") for name in design["files"]]
+            self.files = [check.need_file(ROOT / name, "testbench file") for name in self.bench["files"]]
+            self.runs = list(self.bench["plusargs"])
+            self.period = design["clocks"][0]["period_ns"]
+            self.defines = (design.get("defines") or []) + (self.bench.get("defines") or [])
+            self.includes = (design.get("inc") or []) + (self.bench.get("inc") or [])
+        except (ValueError, KeyError, IndexError, TypeError) as error:
+            check.stop(f"{show(design_file)} does not give the design and its testbench: {error}")
+
+    def build(self, folder, extra=(), jobs=2):
+        """Build the bench with extra sources bound in, and return its binary."""
+        check = self.check
+        sram = check.need_file(SRAM_MODEL, "SRAM model")
+        cells = check.need_file(ROOT / "scripts/bench_cells.sv", "kit cell models")
+        check.step(f"build {self.bench['top']} in Verilator" + (f" with {', '.join(map(show, extra))}" if extra else ""))
+        version = check.run(["verilator", "--version"], folder / "version.log", timeout=60).strip()
+        check.say(version)
+        packages = [path for path in self.files if path.name.endswith("_pkg.sv")]
+        others = [path for path in self.files if path not in packages]
+        command = ["verilator", "--timing", "--timescale", self.bench.get("timescale") or "1ns/1ps",
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
+                   "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=", *[f"-D{name}" for name in self.defines],
+                   "--cc", "--main", "--exe", "--prefix", "Vbench", "--top-module", self.bench["top"], "-o", "bench",
+                   "--Mdir", str(folder / "obj"), "--x-initial", "unique", "--x-assign", "unique",
+                   "--output-groups", str(jobs), "--output-split-cfuncs", "1000", "--verilate-jobs", str(jobs),
+                   f"-I{ROOT / 'tb'}", f"-I{self.rtl[0].parent}", f"-I{ROOT}",
+                   *[f"-I{ROOT / name}" for name in self.includes],
+                   *map(str, packages), *map(str, extra), str(cells), str(sram), *map(str, self.rtl), *map(str, others)]
+        output = check.run(command, folder / "build.log", timeout=900, show_lines=r"%Error")
+        if "%Error" in output:
+            check.stop(f"the testbench does not build; see {show(folder / 'build.log')}")
+        check.run(["make", "-s", "-C", str(folder / "obj"), "-f", "Vbench.mk", "-j", str(jobs),
+                   "OPT_FAST=-O1", "OPT_GLOBAL=-O1", "OBJCACHE="], folder / "compile.log", timeout=1800)
+        return check.need_file(folder / "obj/bench", "testbench binary")
+
+    def command(self, binary, plusargs):
+        return ["prlimit", "--fsize=50000000", "--core=0", "--stack=1000000000", str(binary),
+                "+verilator+seed+1", *plusargs.split(), f"+period_ns={self.period:g}"]

@@ -50,38 +50,6 @@ package esr_flush;
 
 endpackage
 
-// Kit cells of the RTL, as sign-off models them for the testbench
-
-module sky130_fd_sc_hd__mux2_1 (
-  input  wire A0,
-  input  wire A1,
-  input  wire S,
-  output wire X
-);
-
-  assign X = (A0 & ~S) | (A1 & S);
-
-endmodule
-
-module sky130_fd_sc_hd__sdlclkp_1 (
-  input  wire CLK,
-  input  wire GATE,
-  input  wire SCE,
-  output wire GCLK
-);
-
-  logic enabled;
-
-  always_latch begin
-    if (!CLK) begin
-      enabled = GATE | SCE;
-    end
-  end
-
-  assign GCLK = CLK & enabled;
-
-endmodule
-
 // Reset pins of the top
 
 module esr_flush_resets (

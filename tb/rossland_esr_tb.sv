@@ -59,6 +59,12 @@ module rossland_esr_tb;
   //   scan          test_mode = 1 with core_clk at 50 ns: the lanes run on core_clk, their words changing
   //                 around its falling edge; every record exact. Then each lane reset with its release swept
   //                 in cycles against the next boundary: all four lanes rejoin or miss alike.
+  //   rejoin_enable_N, rejoin_lane_N, rejoin_core_N
+  //                 Lane 3 six words ahead or behind, enabled by a ring update, reset by rx_rst_n3, or flushed with
+  //                 every lane by a core reset at each word of 2- to 9-word shots. Once the flush or the update
+  //                 is over, two more short shots pass, and the long shot after them is exact with every event of
+  //                 lane 3 filed. The sweep is split over as many runs of 64 shot tags as it needs, and runs
+  //                 in make sweep, beside sign-off's twelve runs.
 
   // Case memory map, in 64-bit words
   localparam int SCRIPT_BASE = 'h0000;

@@ -1758,14 +1758,14 @@ def corners():
     builder.wait_done(6000, last)
     builder.ring_read(0)
 
-    # Lanes in pairs stopped until excused, then held at a marker of another shot while 269 events arrive: 253
-    # of them find the buffer full. A core reset ends the shot once the status has been read.
+    # Lanes in pairs stopped until excused, then held at a marker of a shot out of range while 269 events arrive:
+    # 253 of them find the buffer full. A core reset ends the shot once the status has been read.
     for stopped in ((0, 2), (1, 3)):
         builder.align_at()
         plan = builder.plan(720)
         for lane in stopped:
             plan.set(lane, 10, ("stop", 40))
-            plan.set(lane, 51, ("word",) + model.marker_word(63))
+            plan.set(lane, 51, ("word",) + model.marker_word((plan.tag + 32) % 64))
             for slot in range(52, 52 + 269):
                 plan.set(lane, slot, ("event", model.event_word(slot, 32 * lane, plan.tag)))
         held = plan.flag(400, lane=stopped[0])
@@ -1984,9 +1984,222 @@ def scan():
     return builder
 
 
+# Lane 3 rejoining in short shots
+
+# Lane words from the event until the lanes can take part again. A lane flush ends within 16 lane cycles after a
+# reset of up to three cycles, which is sampled at the second edge, and the capture adds one word. An enable lands
+# within 12 core cycles of delay, a ring cycle and the eight ring cycles of a transfer. A core reset of up to four
+# core cycles flushes every lane, and the flushes end within 16 lane cycles after it, with margin for the
+# synchronizers.
+REJOIN_SETTLE = {"enable": 12, "lane": 22, "core": 20}
+REJOIN_SHOTS = 62
+
+
+def rejoin_shorts(kind):
+    """Short shots after the event, enough for the lanes to be back before the last two of them. The event is
+    timed on a late lane, so an early lane that must come back meets its markers six words sooner."""
+    def count(words, late, position):
+        settle = REJOIN_SETTLE[kind] + (6 if kind == "core" or late == AHEAD else 0)
+        return 2 + max(0, -(-(settle - words + position) // words))
+    return count
+
+
+def rejoin_parts(kind):
+    """Steps (words, late, position) for every word of shots of 2 to 9 words, lane 3 six words ahead and then six
+    words behind, split into runs of at most REJOIN_SHOTS shots of nearly equal size. A case takes its lead shot,
+    its short shots and its long shot."""
+    shorts = rejoin_shorts(kind)
+    parts = []
+    for late in (AHEAD, BEHIND):
+        steps = [(words, late, position) for words in range(2, 10) for position in range(words)]
+        sizes = [2 + shorts(*step) for step in steps]
+        runs = -(-sum(sizes) // REJOIN_SHOTS)
+        limit = -(-sum(sizes) // runs)
+        while True:
+            split, shots = [[]], 0
+            for step, size in zip(steps, sizes):
+                if shots + size > limit:
+                    split.append([])
+                    shots = 0
+                split[-1].append(step)
+                shots += size
+            if len(split) == runs:
+                break
+            limit += 1
+        parts.extend(split)
+    return parts
+
+
+def stream_slot(plans, index):
+    """Plan and slot of a lane's word, counted from the first slot of the first plan; slot -1 is a marker."""
+    plan = plans[0]
+    for following in plans[1:]:
+        if index < plan.slots:
+            break
+        index -= plan.slots + 1
+        plan = following
+    assert index < plan.slots, "the event falls beyond the short shots"
+    return plan, index
+
+
+def rejoin_cases(builder, kind, steps, lead, long=60, room=240, disable_slot=250, delay_cycles=12):
+    """Lane 3 six words ahead of the others or behind them, and an event at one word position of a shot of each
+    given length: lane 3 enabled by a ring update after it was disabled in the lead shot ("enable"), rx_rst_n3 low
+    for two to three lane cycles ("lane"), or core_rst_n low for two to four core cycles ("core"). The event falls
+    in the tail of a lead shot, as far before the next marker as in a short shot, and is timed on a late lane
+    (lane 0 when lane 3 is ahead, lane 3 when it is behind). The early lane is then six words further on, in the
+    short shots unless they are long, which is where a lane that returns can be more than one shot off. A lane
+    reset of lane 3 ahead therefore falls six words on in its own words, which can be in a short shot. Short
+    shots follow, as many as rejoin_shorts gives, then a long shot in which lane 3 must be live. The next lead
+    shot, or a last shot of room words, gives its readout room. Returns the tags of the long shots.
+
+    An enable needs two ring writes of 344 ring cycles. The write that disables lane 3 runs from the last update,
+    or from the start of the run, to the disable at disable_slot of the lead shot, and the write that enables it
+    from there to the lead's tail, so the lead shot of an enable is far longer."""
+    shorts = rejoin_shorts(kind)
+    disabled = builder.config(lane_enable=0b0111) if kind == "enable" else None
+    checked, flags = [], []
+    for words, late, position in steps:
+        builder.align_at(late)
+        plans = [builder.plan(lead)]
+        plans[0].fill(0.3, lanes=range(3) if kind == "enable" else range(4))
+        for _ in range(shorts(words, late, position)):
+            plans.append(builder.plan(words - 1))
+            plans[-1].fill(0.9)
+            if kind == "core":
+                builder.unsettled.add(plans[-1].tag)
+            if kind != "enable":
+                builder.loosen(range(8), plans[-1].tag)
+        timing = 3 if late == BEHIND else 0
+        slot = lead - words + position
+        if kind == "lane":
+            plan, slot = stream_slot(plans, slot + (6 if late == AHEAD else 0))
+            plan.extra(3, slot, ("reset", LANE_PS * (4 + position % 3) // 2, 10000))
+            for later in range(max(slot, 0), plan.slots):
+                plan.set(3, later, ("idle",))
+        else:
+            flag = plans[0].flag(slot, lane=timing)
+        if kind == "enable":
+            flags.append((words, late, position, plans[0].flag(disable_slot), flag))
+        for plan in plans:
+            builder.commit(plan)
+        if kind == "core":
+            builder.wait_flag(flag)
+            builder.delay(10000)
+            builder.reset(core=True, hold_ps=(2 + position % 3) * CORE_PS)
+        plan = builder.plan(long)
+        plan.fill(0.9)
+        builder.commit(plan)
+        checked.append(plan.tag)
+    builder.align_at()
+    plan = builder.plan(room)
+    plan.fill(0.3)
+    builder.commit(plan)
+    for tag in checked:
+        builder.exact_from(tag, last_tag=tag)
+    if kind != "enable":
+        return checked
+
+    for words, late, position, disable, enable in flags:
+        builder.say(f"lane 3 {'ahead' if late == AHEAD else 'behind'} by six words, enabled at word {position} "
+                    f"of a {words}-word shot")
+        builder.ring_write(disabled)
+        builder.wait_flag(disable)
+        builder.ring_update()
+        builder.ring_write(0)
+        builder.wait_flag(enable)
+        builder.delay(delay_cycles * CORE_PS)
+        builder.ring_update()
+
+    # Check that no ring write outlasts its part of the lead shot, which would move the update off its word
+    def test(builder):
+        order = [flag for _, _, _, disable, enable in flags for flag in (disable, enable)]
+        for core in builder.cores:
+            raised = {value: time for lane in core.lanes for time, value in lane.flags}
+            updates = sorted(time for time, _ in core.timeline.updates)
+            assert len(updates) == len(order), f"{builder.name}: {len(updates)} updates for {len(order)} flags"
+            for flag, update in zip(order, updates):
+                assert 0 <= update - raised[flag] <= delay_cycles * CORE_PS + 2 * RING_PS, \
+                    f"{builder.name}: the update at {update} ps does not follow flag {flag}"
+    builder.expect(test)
+    return checked
+
+
+def lane_filed(builder, lane, tags):
+    """Every event that the lane sends in these shots must be filed under every timing variant."""
+    def test(builder):
+        for tag in tags:
+            sent = {entry & 0xFFFFFFFF for entry in builder.lanes[lane]
+                    if entry >> model.LANE_SHIFT & 0xF == model.LANE_WORD and entry >> 32 & 0xF == 0
+                    and model.word_tag(entry & 0xFFFFFFFF) == tag}
+            assert sent, f"{builder.name}: lane {lane} sends no event in shot {tag}"
+            for number, core in enumerate(builder.cores):
+                shot = next((shot for shot in core.shots if shot.tag == tag), None)
+                assert shot, f"{builder.name}: variant {number} forms no shot {tag}"
+                missing = sent - {word for zone in range(8) for word in shot.words(zone)}
+                assert not missing, (f"{builder.name}: variant {number} files {len(sent) - len(missing)} of the "
+                                     f"{len(sent)} events of lane {lane} in shot {tag}")
+    builder.expect(test)
+
+
+def rejoin(kind, part):
+    """Lane 3 six words ahead of lanes 0 to 2 or six words behind them, and at one word position of a short shot
+    either enabled by a ring update (lane_enable 0111, then 1111), reset by rx_rst_n3, or with every lane flushed
+    by a core reset, as rejoin_cases describes. Every word of shots of 2 to 9 words is swept, the lanes ahead
+    first, over as many runs as the 64 shot tags of a run allow. In the long shot after each event every stream
+    must be exact and every event of lane 3 filed.
+
+    Lane 3's out-of-alignment drops are not checked after a lane reset, nor every lane's after a core reset,
+    because they depend on where in a short shot the flush ends, which the model's timing variants do not bracket.
+    For the same reason the short shots after a reset are checked only for form: the deskew may take a lane back
+    up to three lane cycles before its flush ends, which the model does not, so lane 3 can join a short shot
+    earlier than under every variant. The lost shots are not checked, because the model does not count the shots
+    that the pipes drop in a row of short shots. The misalignments and the other counters are checked."""
+    steps = rejoin_parts(kind)[part - 1]
+    seed = {"enable": 40, "lane": 60, "core": 80}[kind] + part
+    relax = {"lost_shots": (0, 15)}
+    builder = start_run(f"rejoin_{kind}_{part}", seed, 0, idles=300 if kind == "enable" else 40)
+    if kind != "enable":
+        sweep = builder.flag()
+        builder.wait_flag(sweep)
+        builder.say(("lane 3 reset by rx_rst_n3" if kind == "lane" else "core reset")
+                    + " at each word of short shots, lane 3 six words off")
+    if kind == "lane":
+        relax["align_drops3"] = (0, 255)
+    if kind == "core":
+        relax.update({f"align_drops{lane}": (0, 255) for lane in range(4)})
+    checked = rejoin_cases(builder, kind, steps, lead=560 if kind == "enable" else 240)
+    lane_filed(builder, 3, checked)
+    close_run(builder)
+
+    # Time the wait and the watchdog from the end of the lane programs, because the script may wait from the start
+    end = int(builder.lane_time(0)[0] // CORE_PS)
+    builder.watchdog = end + 20000
+    builder.wait_done(end + 10000)
+    builder.ring_read(0, relax=relax)
+    return builder
+
+
+def rejoin_runs():
+    """One run for each part of each sweep, named rejoin_enable_1, rejoin_lane_1, rejoin_core_1 and on."""
+    runs = {}
+    for kind in ("enable", "lane", "core"):
+        for part, steps in enumerate(rejoin_parts(kind), 1):
+            def run(kind=kind, part=part):
+                return rejoin(kind, part)
+            side = "ahead" if steps[0][1] == AHEAD else "behind"
+            run.__name__ = f"rejoin_{kind}_{part}"
+            run.__doc__ = (f"Lane 3 six words {side}, {kind} event from word {steps[0][2]} of a {steps[0][0]}-word "
+                           f"shot to word {steps[-1][2]} of a {steps[-1][0]}-word shot; see rejoin.")
+            runs[run.__name__] = run
+    return runs
+
+
 RUNS = {function.__name__: function for function in (workload, skew, multiphoton, ring, errors, backpressure,
                                                       reset_lane, reset_core, reset_ring, reset_power, corners,
                                                       scan)}
+SWEEP = rejoin_runs()
+RUNS.update(SWEEP)
 
 
 def main():
