@@ -2,7 +2,7 @@
 set corners {ss_100C_1v60 ff_n40C_1v95}
 source $::env(FLOW_DIR)/setup.tcl
 use_threads 1
-load_stage eco
+load_stage late_eco
 set ::clock_tree_built 1
 read_constraints func
 set_wires

@@ -184,7 +184,10 @@ $(KEY_DIR)/antennas: $(KEY_DIR)/routed $(FLOW_DIR)/route_antennas.tcl $(FLOW_DIR
 $(KEY_DIR)/eco: $(KEY_DIR)/antennas $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/slew_eco.tcl $(FLOW_DIR)/antennas.tcl FORCE
 	$(call write_key,$(ECO) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_ECO))
 
-$(KEY_DIR)/final: $(KEY_DIR)/eco $(FLOW_DIR)/final.tcl FORCE
+$(KEY_DIR)/late_eco: $(KEY_DIR)/eco $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/late_eco.tcl $(FLOW_DIR)/antennas.tcl FORCE
+	$(call write_key,$(CLOCK_FEED_SPAN))
+
+$(KEY_DIR)/final: $(KEY_DIR)/late_eco $(FLOW_DIR)/final.tcl FORCE
 	$(call write_key,)
 
 $(KEY_DIR)/gds: $(KEY_DIR)/final $(FLOW_DIR)/stream.py FORCE
@@ -256,7 +259,13 @@ else
 	mv $@.partial $@
 endif
 
-$(BUILD_DIR)/final.odb: $(KEY_DIR)/final | $(BUILD_DIR)/eco.odb
+# Repeat the long test-clock feeds and repair the last setup misses, on
+# parasitics extracted at ss
+$(BUILD_DIR)/late_eco.odb: $(KEY_DIR)/late_eco | $(BUILD_DIR)/eco.odb
+	$(call run_stage,eco_extract_late_ss,ECO_FROM=eco ECO_CORNER=ss_100C_1v60 $(OPENROAD) -no_init -exit $(FLOW_DIR)/eco_extract.tcl)
+	$(call run_stage,late_eco,$(OPENROAD) -no_init -exit $(FLOW_DIR)/late_eco.tcl)
+
+$(BUILD_DIR)/final.odb: $(KEY_DIR)/final | $(BUILD_DIR)/late_eco.odb
 	$(call run_stage,final,$(OPENROAD) -no_init -exit $(FLOW_DIR)/final.tcl)
 
 # Stream the final DEF with the kit's cells and the SRAM
