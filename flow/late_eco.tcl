@@ -15,6 +15,11 @@ file mkdir $reports
 # Time with the parasitics extracted at ss with the kit's maximum RC rules
 step "read parasitics"
 read_spef $build/eco/eco_ss_100C_1v60.spef
+# Read the constraints again, so that the port budgets take the mean clock
+# arrival on these parasitics, as sign-off's do. Read before them, the
+# record port's budget in run r25 showed +0.018 ns where sign-off read
+# -0.039 ns.
+read_constraints func
 report_worst_slack -max
 report_tns
 
