@@ -16,7 +16,14 @@ database and GDS were then rebuilt with the flow of ``3be0987``, which changes
 only the buffer that the ECO chooses, and ``make signoff`` was run on the
 result. The block is signed off on run r24: sign-off ended in ``SIGNOFF PASS``
 with 0.006 ns of setup slack at ss and 0.066 ns of hold slack at ff, and the
-project's checks passed.
+project's checks passed. These are the views of release 1.1.1.
+
+The RTL after release 1.1.1 changes only the deskew's comparisons of shot
+tags (design review DR24). Its pins, clocks, modes and configuration are
+those of release 1.1.1. Its layout, run r25, is not signed off, because the
+record port's budget on ``rec_data[55]`` misses by 0.060 ns at ss,
+so no view of it is offered here. Take the views of release 1.1.1 until a
+signed-off layout of that RTL replaces them.
 
 Views
 -----

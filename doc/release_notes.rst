@@ -1,6 +1,28 @@
 Release notes
 =============
 
+After 1.1.1
+-----------
+
+The RTL after release 1.1.1 (commit ``37a30f2``) mends defect DR24 of the
+design review: lane 3 within the skew allowance, enabled or out of a flush in
+shots of 2 to 5 words, could stop two shots ahead of the other lanes or at
+an older shot's marker and stay out while the shots stayed short. A waiting
+lane now passes markers up to 16 shots behind the current one, and a
+candidate whose marker is 1 to 15 shots ahead of another's keeps it through
+the boundary (interface, Deskew and merge). ``make sweep`` runs 38 bench runs
+of lane 3 rejoining in short shots, 15 of which fail on release 1.1.1, and
+``make check-lane-reset`` holds the lane reset's assertion to a lane clock
+edge (DR22) and fails on release 1.1.
+
+It is **not a release** and **not signed off**: its layout, run r25, fails
+one item of sign-off's slack check, the record port's budget on
+``rec_data[55]``, by 0.060 ns at ss (``runs/r25-shot-order.rst``).
+The flow gained a late ECO stage, which repeats the lane clock muxes' long
+test-clock feeds (their slew failed sign-off before it) and repairs setup on
+extracted parasitics.
+
+
 Rossland-ESR 1.1.1
 ------------------
 
@@ -112,6 +134,10 @@ Nothing fails. These stand, each with its reason:
   at a clock edge); no test or proof shows the torn write itself.
 - Run r24 was made at 10 threads only and not rebuilt from a clean clone.
 - What the hand-off views leave out is listed in the integration notes.
+- Defect DR24 of the design review was found in release 1.1.1 after its
+  sign-off: the claim above that a lane rejoins at its next marker for
+  shots of any length does not hold for shots of 2 to 5 words. It is
+  mended after 1.1.1, in RTL that is not yet signed off.
 
 
 Rossland-ESR 1.1

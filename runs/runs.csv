@@ -41,3 +41,6 @@ r24-first-pass,46c794f,gds,,,,0,,,,,,,,,,,"RTL with DR18 to DR23, empty build fo
 r24-deskew-mend,3be0987,gds,0.006,0,0.066,0,0,811632,0.066,4.812,0.441,0.093,3.315,0.376,1.293,0.154,"slew ECO rebuilt with the buffer beside a slow driver sized by its loads: SIGNOFF PASS rossland_esr, 29 passed, lock checked; make checks and make handoff pass; power 110.7 mW with 0.56 mW added per SRAM"
 r24-release-bars,d2f238c,gds,,,,,,,,,,,,,,,"signoff run --release on run r24's database (no stage input changed since 3be0987): SIGNOFF PASS rossland_esr, 30 passed, record 16 of 16; 39 min"
 c17-ci-clean-clone,d2f238c,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, default threads, beside the release-bar run: all PASS in 20 min"
+c18-ci-clean-clone,30c50bb,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, default threads, with the bench sweep (make sweep, 38 runs, 214 s): all PASS in 28.7 min, beside a layout run at 10 threads in its global-route repair"
+r25-first-pass,37a30f2,gds,-0.039,,,0,0,,,,,,,,,,"deskew shot order (DR24), empty build folder, 10 threads; global placement repair -1.61 ns, global route +0.05 ns on its estimate; sign-off failed electrical (lane clock mux test feeds 1.205 ns slew at ss) and one record-port budget (rec_data[55] -0.039 ns); stopped there"
+r25-late-eco,05be7ed,gds,-0.060,,,0,,,,,,,,,,,"late ECO: test feeds repeated halfway, resizer setup repair on extracted parasitics with the constraints read after them; electrical passes; slack fails only rec_data[55] at -0.060 ns; not signed off"

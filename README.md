@@ -10,8 +10,8 @@ core clock, flat, with its hierarchy kept through synthesis.
 
 ![Routed layout, met2 to met5](doc/layout_routed.png)
 
-The picture is the final GDS of run r24 (RTL 46c794f, flow 3be0987), met2
-to met5: the eight queue SRAMs in two rows, the read channel between them with
+The picture is the final GDS of run r25 (RTL 37a30f2, flow 05be7ed, not
+signed off), met2 to met5: the eight queue SRAMs in two rows, the read channel between them with
 the four readout pipes, the north strip with the lanes, deskew, router and
 the slices of zones 0 to 3, and the south strip with the slices of zones 4
 to 7. `doc/layout_placed.png` shows the same placement with its cells
@@ -19,21 +19,30 @@ coloured by unit.
 
 ## Targets and results
 
-The block is **signed off** at the RTL of 46c794f, which mends the
-defects DR18 to DR23 of release 1.1 (below). Run r24 laid it out from an
-empty build folder with the locked limits beside it, at 10 threads: `make
-gds`, then `make signoff`, with the flow of 3be0987, whose slew ECO sizes the
-buffer beside a slow driver by its loads (the first pass put a `buf_16`
-beside an `a222oi_1` and failed sign-off's slew limit on it). Sign-off ended
-in `SIGNOFF PASS rossland_esr: 29 passed`, with no pending row, and `make
-checks` and `make handoff` passed (`runs/r24-deskew-mend.rst`). Release
-1.1's database (runs r22, r23) is not kept: its RTL had these defects. The
-figures below are run r24's unless the row names another run.
+The current RTL (37a30f2) mends defect DR24 of release 1.1.1 (below), and
+its layout, run r25, is **not signed off**. Run r25 was laid out from an
+empty build folder with the locked limits beside it, at 10 threads, with the
+flow of 05be7ed, whose late ECO stage repeats the lane clock muxes' long
+test-clock feeds and repairs setup on extracted parasitics. Sign-off on
+its final database fails one item of the slack check: the record port's
+budget on `rec_data[55]`, from the record unit's output registers, misses
+by 0.060 ns at ss (`runs/r25-shot-order.rst`, which lists every
+check's verdict). Sizing that path's start register and output mux in the
+late ECO, then signing off again, is the next step; it was not done.
+
+Release 1.1.1 (run r24, RTL 46c794f) is the last **signed-off** layout,
+and it has defect DR24. The table below gives run r24's figures, measured
+on that layout, unless the row names run r25; run r25's own figures are in
+its record.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained throughput (workload run) | at least 990 events per 1,000 core cycles | 997 | sign-off `bench`, r24 |
 | Bench on the RTL | every run passes | 12 of 12 runs (20 items), with the phases of DR18 to DR21, which fail on release 1.1 | sign-off `bench`, r24 (in CI) |
+| Bench on the RTL of 37a30f2 | every run passes | 12 of 12 runs (20 items) | sign-off `bench`, r25 (in CI) |
+| Lane 3 rejoining in short shots (DR24) | every run passes | 38 of 38 sweep runs, 264 cases; release 1.1.1 fails 15 runs (45 cases) | `make sweep` on 37a30f2 (in CI) |
+| Lane reset asserted at a lane clock edge (DR22) | every live asynchronous pin of a lane register driven only by registers of its lane clock with none of their own | 2,604 lane registers, 4 with a live asynchronous pin (`lane_req`, from the synchronizer's second stage); release 1.1 fails with 12 | `make check-lane-reset`, r24 |
+| Setup on run r25 | 0 | -0.060 ns on the record port's `rec_data[55]` budget (from `u_record/valid_q`), the only miss; every other slack item passes | sign-off `slack`, r25 (**fails**) |
 | Bench on the synthesized and final netlists | every run, 3 random starts and all ones | 24 of 24 items | sign-off `gatesim`, r24 |
 | Lanes six words apart in either order, clocks at different phases (second required result) | passes on both netlists | run `skew` passes from all four starts on both netlists (method in `runs/r09-skewed-lanes-netlists.rst`) | sign-off `gatesim`, r24 |
 | Gray pointer buses, spread and delay at ss and ff (first required result) | 2.0 ns, 10 ns | 16 of 16 pass; worst spread 0.726 ns, worst delay 4.400 ns (`runs/gray_buses.txt`) | `make check-gray`, r24 |
@@ -103,10 +112,22 @@ reason:
   release 1.1 and pass now. The idle-level hold exception ends at the
   synchronizer, and the scan check reads every `scan_shift` exception from
   the constraints (it fails on release 1.1's scan database).
+- DR24 (37a30f2), a defect of release 1.1.1: lane 3 within the skew
+  allowance, enabled or out of a flush in shots of 2 to 5 words, stopped at
+  a marker two shots ahead of the other lanes' or at an older shot's marker,
+  lost it at the boundary and stayed out while the shots stayed short. A
+  waiting lane now passes markers up to 16 shots behind the current one, and
+  a candidate whose marker is 1 to 15 shots ahead of another's keeps it
+  through the boundary. The bench sweep of `make sweep` (38 runs, 264 cases)
+  fails 15 runs on release 1.1.1 and passes now. The lane reset's assertion
+  at a lane clock edge (DR22) is held by `make check-lane-reset`, which fails
+  on release 1.1's database.
 
 ## Releases
 
-Release 1.1.1 is **signed off**. Its figures are run r24's, above, and
+Release 1.1.1 is **signed off**, but has defect DR24, found after its
+sign-off and mended at 37a30f2, whose layout (run r25) is not signed off, so
+no release follows it yet. Release 1.1.1's figures are run r24's, above, and
 on its database `signoff run signoff/rossland_esr.toml --release` ended in
 `SIGNOFF PASS rossland_esr: 30 passed` (record 16 of 16 against
 `runs/signoff.csv`). `doc/release_notes.rst` lists its changes since 1.1
@@ -116,8 +137,8 @@ of rossland_esr, signed off").
 Release 1.1 (commit 0b78d58, run r23) was signed off, but has the defects
 DR18 to DR23, found after its sign-off and mended in 1.1.1; use 1.1.1. Its
 database is not kept. The ECO rounds of `flow/eco.tcl` (`ECO = 1`) last ran
-in runs r15 and r18 and stay in the tree, off; the slew ECO runs in the
-build.
+in runs r15 and r18 and stay in the tree, off; the slew ECO and, since run
+r25, the late ECO run in the build.
 
 Release 1.0 (commit 394ce80, "Release 1.0 of rossland_esr, not signed
 off") was **not signed off**: sign-off's verdict on its database (run r15)
@@ -129,15 +150,18 @@ the release notes.
 
 Closed: the specification, interface and models; the bench (twelve runs,
 with checks of the six-cycle limit, the bucket loop and both stale-acknowledge
-cases, and the phases of DR18 to DR21); the RTL, with the defects DR18 to
-DR23 of release 1.1 mended; the constraints of both modes, every crossing
+cases, and the phases of DR18 to DR21), and its sweep of lane 3 rejoining
+in short shots (DR24), which fails on release 1.1.1; the RTL, with the
+defects DR18 to DR23 of release 1.1 and DR24 of release 1.1.1 mended; the
+lane reset check (DR22), which fails on release 1.1; the constraints of both modes, every crossing
 exception in `scan_shift` backed by the scan shift run's assertion and by the
 scan check, which reads every exception from the constraints; the floorplan with its regions and check; the
 flow from synthesis to GDS, its stages written atomically and stopped with
 make; every clock tree within its insertion and skew limits at ss and ff in
 both modes, and the port budgets; setup and hold in every mode and corner;
 slew, capacitance and the antenna rule; DRC, LVS and IR drop; both required
-results on the final layout (Gray buses, skewed lanes), all on run r24; the hand-off views with their read-back
+results on the final layout (Gray buses, skewed lanes), all on run r24
+(release 1.1.1); the hand-off views with their read-back
 (`make handoff`); the project's own checks, each seen to fail once on a bad
 input; the mutant survivors, killed or proved equivalent, and the lane's
 `lane_ack` term in its write permission, which a mutant could drop unseen by
@@ -146,23 +170,39 @@ flush length (DR17); `make signoff` from a clean checkout (run r23, release
 1.1).
 
 Open:
-- The setup margin is +0.006 ns (run r24), on the path from the
-  configuration copy's `lane_enable` across the block to the deskew's
-  boundary and into lane 3's head register. Registering `lane_enable` beside
-  the deskew would remove the long wire from it; not done.
-- Run r24 was made at 10 threads in a build folder that began empty, but
-  not from a clean clone; no clean-checkout rebuild of it was made.
-- Lane 3's out-of-alignment drops in the bench's three reset sweeps are not
-  checked, and the lane reset tearing of DR22 is mended by design with no
-  test or proof that shows the torn write.
+- Run r25, the layout of the current RTL, is not signed off: sign-off's
+  slack check misses the record port's budget on `rec_data[55]` by
+  0.060 ns at ss. The path runs from the record unit's `valid_q` or
+  `ready_q` (an `sdfrtp_1`, 0.80 ns) through the output mux (`mux2_8`,
+  0.87 ns) and 4 ns of wire buffers to the pin. The late ECO's clone and pin
+  swap gained on the resizer's estimate and lost after routing. Sizing the start register and
+  the mux, and signing off again, is not done. The rest of run r25's
+  verdict is in its record.
+- The bench sweep (38 runs) runs in `make sweep`, beside sign-off's bench,
+  which takes at most twelve runs, so it runs on the RTL only and not in
+  sign-off's gate-level runs, coverage or mutants. In it the short shots
+  after a reset are checked only for form, since the bench model takes a
+  lane back only once its flush has ended, while the deskew can take it up
+  to three lane cycles earlier. Its lane-reset cases with lane 3 behind
+  pass on release 1.1.1 too.
+- The Murphi protocol model leaves out the deskew's shot order, the judging
+  of a live lane against lanes at a following shot's marker and the lifting
+  of excuses; the bench checks them.
+- Runs r24 and r25 were made at 10 threads in a build folder that began
+  empty, but not from a clean clone.
+- Lane 3's out-of-alignment drops in the bench's reset sweeps are not
+  checked. The lane reset tearing of DR22 is held by a structural check, not
+  shown in simulation.
 - The cell count is 25% over the plan's estimate at the smallest accepted
   `WINDOW`; the lock's planned size (76,000) is twice the requirements'
   "about 38,000", which no check fails.
 - CI took 15 to 16 minutes with the RTL checks beside the flow to placement
   (runs c14, c15), and 22 and 20 minutes with the new bench phases on a
   machine shared with a layout run (run c16) and with a sign-off run (run
-  c17 on d2f238c, default threads), about the 20 aimed at. Global placement
-  and its repair are most of it, so a slower machine can pass 20.
+  c17 on d2f238c, default threads), about the 20 aimed at. With the bench
+  sweep it took 28.7 minutes on a machine busy with a layout run (run c18
+  on 30c50bb). Global placement and its repair are most of it, so a slower
+  machine can pass 20.
 
 ## Using it
 
@@ -172,15 +212,16 @@ its SRAM macros in `$PDK_ROOT`. Murphi models need `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks, the flow through placement with its checks, and signoff's early checks on the placed database |
+| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks, the bench sweep, the flow through placement with its checks, and signoff's early checks on the placed database |
 | `make bench` | The bench alone on the RTL |
+| `make sweep` | The bench sweep of lane 3 rejoining in short shots, 38 runs beyond sign-off's twelve (in `make ci`); `SWEEP_RTL` names a folder with other RTL |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/rossland_esr/` |
-| `make scan`, `make cts`, `make repair`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | Later flow stages (`make route` runs the scan-shift hold repair on the global routes first; `make eco` runs the late antenna rounds first); each restarts from the first stage whose inputs' content changed. `ECO = 1` runs the three ECO rounds, which are off (runs r15, r18); `SLEW_ECO = 1` (the default) runs the slew ECO on the routed database (runs r20, r21) |
+| `make scan`, `make cts`, `make repair`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | Later flow stages (`make route` runs the scan-shift hold repair on the global routes first; `make eco` runs the late antenna rounds first); each restarts from the first stage whose inputs' content changed. `ECO = 1` runs the three ECO rounds, which are off (runs r15, r18); `SLEW_ECO = 1` (the default) runs the slew ECO on the routed database (runs r20, r21), and the late ECO follows it (run r25) |
 | `make signoff` | Builds to GDS, runs the whole `signoff run signoff/rossland_esr.toml` (verdict kept in `build/rossland_esr/logs/signoff.log`), then `make checks` and `make handoff`; fails if any part failed |
 | `make handoff` | Hand-off views in `build/rossland_esr/handoff/` (GDS, abstract LEF, netlist, the SDC of each mode with the clock insertion, SPEF and a timing model per corner, each corner in a session of its own), each read back by the tool that consumes it |
 | `make timing` | Timing tables by path class |
 | `make model` | The Murphi models (outside CI) |
-| `make checks` | The project's own checks: clocks, Gray buses, scan shift, four-state run, lane flush length, utilization |
+| `make checks` | The project's own checks: clocks, Gray buses, scan shift, four-state run, lane flush length, lane reset assertion, utilization |
 | `make picture`, `make picture-routed` | Redraw `doc/layout_placed.png` from the placed database and `doc/layout_routed.png` from the final GDS |
 | `make check-floorplan` | Holds the placed database to the floorplan, region and scan targets (`CHECK_DB` names another database) |
 
