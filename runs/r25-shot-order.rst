@@ -144,3 +144,35 @@ extracted from the routed database reads ``rec_data[55] 9.835 9.894 -0.059
 output mux (a ``mux2_8``, 0.87 ns) and then 4 ns of wire buffers to the pin,
 so sizing the register and the mux is the next fix. It was not made in this
 run.
+
+Verdict
+-------
+
+The last sign-off, on the database of ``05be7ed`` (``make signoff-flow
+FLOW_THREADS=10 SIGNOFF_JOBS=10``, without ``--record``, since the run is not
+signed off and ``runs/signoff.csv`` keeps release 1.1.1's figures):
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench (20 of 20), structure, equiv, coverage, crossings
+   PASS  placement, antenna, grid, gatesim (24 of 24), macros, parasitics, electrical (19 of 19)
+   FAIL  slack        47 of 48 items passed
+        fail output_setup/func/ss_100C_1v60: -0.059888 ns (at least 0), u_record/valid_q$_DFF_PN0_/Q to rec_data[55]; 1 of 78 endpoints miss
+   PASS  corners, power, mutants, clocks, constrained, exceptions, sdc, ir, routing, rtl, lvs
+
+The DRC check had not ended when this record was written (it took 2,386 s
+on run r24), so the run has no verdict line here and DRC on run r25 is not
+known. Sign-off fails on the slack item whatever DRC gives.
+
+``make -k checks`` passed every check on this layout: clocks (203 s; at ss
+``core_clk`` 3.270 ns insertion and 0.380 ns skew, lane clocks 1.943 to
+2.276 ns and at most 0.318 ns), Gray buses (104 s, 16 of 16, worst spread
+0.652 ns and delay 4.334 ns), scan (436 s), four-state run (47 s), lane flush
+(94 s, 4 to 15 lane edges), lane reset assertion (18 s, 2,604 lane
+registers, 4 with a live asynchronous pin) and utilization (26 s). ``make
+handoff`` wrote and read back every view. Both required results therefore
+hold on this layout (Gray buses, and run ``skew`` in gatesim on both
+netlists), but the block is not signed off.
+
+Not done: sizing the port path and signing off again; a rebuild from a
+clean clone; a release-bar run.
