@@ -85,6 +85,140 @@ for {set lane 0} {$lane < 4} {incr lane} {
     incr repeated
 }
 
+# Rebuild every output port's buffer chain that detours. The global placer
+# takes the port buffers as free cells and spreads them where room is left:
+# in run r25 rec_data[55]'s port buffer stood at the north edge, 1.6 mm from
+# both its pin and its record mux, and the wire buffers of the repair
+# followed it there and back, 4.2 mm of wire and 4 ns at ss. A chain is the
+# run of single-load buffers that ends at the port; where it runs more than
+# PORT_DETOUR beyond the straight distance from the logic that drives it to
+# the pin, its buffers go and a port buffer stands beside the pin, with
+# repeaters on the straight line between them so that no wire spans more than
+# REPAIR_MAX_WIRE.
+step "port buffer chains"
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] &&
+            ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc drop_diodes {net} {
+    set dropped 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *__diode_* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            incr dropped
+        }
+    }
+    return $dropped
+}
+set db [ord::get_db]
+set port_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set repeater_master [$db findMaster sky130_fd_sc_hd__buf_8]
+set core_box [$block getCoreArea]
+set rebuilt 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set port_net [$bterm getNet]
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    # Walk back from the pin through the chain
+    set chain {}
+    set length 0
+    lassign [list $pin_x $pin_y] last_x last_y
+    set net $port_net
+    set source_net ""
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            error "late ECO: [$net getName] on the way to port [$bterm getName] has no driver"
+        }
+        set inst [$driver getInst]
+        lassign [inst_center $inst] x y
+        set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
+        lassign [list $x $y] last_x last_y
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+            set source_net $net
+            break
+        }
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+        if {[llength [signal_loads $net]] != 1 || [llength [$net getBTerms]] > 0} {
+            set source_net $net
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                error "late ECO: [$net getName] on the way to port [$bterm getName] has no driver"
+            }
+            lassign [inst_center [$driver getInst]] x y
+            set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
+            break
+        }
+    }
+    set direct [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set detour [expr {($length - $direct) / double($units)}]
+    if {![llength $chain] || $detour <= $::env(PORT_DETOUR)} {
+        continue
+    }
+    # Take the chain out, with the diodes of its nets and of the source net
+    set diodes [drop_diodes $source_net]
+    foreach inst $chain {
+        set out_net [[$inst findITerm X] getNet]
+        incr diodes [drop_diodes $out_net]
+        odb::dbInst_destroy $inst
+        if {$out_net ne $port_net} {
+            odb::dbNet_destroy $out_net
+        }
+    }
+    # The port buffer beside the pin, inside the core, and repeaters between
+    set inside_x [expr {min(max($pin_x, [$core_box xMin] + 5 * $units), [$core_box xMax] - 5 * $units)}]
+    set inside_y [expr {min(max($pin_y, [$core_box yMin] + 5 * $units), [$core_box yMax] - 5 * $units)}]
+    set segments [expr {max(1, int(ceil($direct / double($units) / $::env(REPAIR_MAX_WIRE))))}]
+    set port_name [$bterm getName]
+    set index $rebuilt
+    set net $source_net
+    for {set k 1} {$k <= $segments} {incr k} {
+        set last [expr {$k == $segments}]
+        set fraction [expr {double($k) / $segments}]
+        set bx [expr {round($x + ($inside_x - $x) * $fraction)}]
+        set by [expr {round($y + ($inside_y - $y) * $fraction)}]
+        set buffer [odb::dbInst_create $block [expr {$last ? $port_master : $repeater_master}] eco_port_${index}_$k]
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        if {$last} {
+            set net $port_net
+        } else {
+            set net [odb::dbNet_create $block eco_port_net_${index}_$k]
+        }
+        [$buffer findITerm X] connect $net
+    }
+    lappend touched $source_net $port_net
+    puts [format "Port %s: %d chain buffers, %.0f um of chain against %.0f um straight, %d diodes removed, %d new buffers" \
+        $port_name [llength $chain] [expr {$length / double($units)}] [expr {$direct / double($units)}] $diodes $segments]
+    incr rebuilt
+}
+puts "Port chains rebuilt: $rebuilt"
+
 # Repair what still misses setup, ports included
 step "repair setup"
 repair_timing -setup -setup_margin 0.02
