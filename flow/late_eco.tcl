@@ -92,9 +92,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # followed it there and back, 4.2 mm of wire and 4 ns at ss. A chain is the
 # run of single-load buffers that ends at the port; where it runs more than
 # PORT_DETOUR beyond the straight distance from the logic that drives it to
-# the pin, its buffers go and a port buffer stands beside the pin, with
-# repeaters on the straight line between them so that no wire spans more than
-# REPAIR_MAX_WIRE.
+# the pin, its buffers go: a buffer stands beside the driving cell, the port
+# buffer beside the pin, and repeaters on the straight line between them, so
+# that no wire spans more than REPAIR_MAX_WIRE. The buffer beside the driver
+# keeps the new wire off the driver's other loads: without it, a scan_out
+# chain's first repeater 640 um from its lane register read 1.14 ns of slew
+# at ss.
 step "port buffer chains"
 proc signal_loads {net} {
     set loads {}
@@ -196,7 +199,7 @@ foreach bterm [$block getBTerms] {
     set port_name [$bterm getName]
     set index $rebuilt
     set net $source_net
-    for {set k 1} {$k <= $segments} {incr k} {
+    for {set k 0} {$k <= $segments} {incr k} {
         set last [expr {$k == $segments}]
         set fraction [expr {double($k) / $segments}]
         set bx [expr {round($x + ($inside_x - $x) * $fraction)}]
@@ -214,7 +217,7 @@ foreach bterm [$block getBTerms] {
     }
     lappend touched $source_net $port_net
     puts [format "Port %s: %d chain buffers, %.0f um of chain against %.0f um straight, %d diodes removed, %d new buffers" \
-        $port_name [llength $chain] [expr {$length / double($units)}] [expr {$direct / double($units)}] $diodes $segments]
+        $port_name [llength $chain] [expr {$length / double($units)}] [expr {$direct / double($units)}] $diodes [expr {$segments + 1}]]
     incr rebuilt
 }
 puts "Port chains rebuilt: $rebuilt"
