@@ -10,20 +10,13 @@ ports do is in the interface document, and the plan behind them is in the
 specification.
 
 Every figure below was measured by ``make handoff`` on the final database of
-run r24 (flow ``3be0987``, RTL and constraints ``46c794f``), unless another run
-is named. Run r24 was built from an empty build folder. Its slew ECO, final
-database and GDS were then rebuilt with the flow of ``3be0987``, which changes
-only the buffer that the ECO chooses, and ``make signoff`` was run on the
-result. The block is signed off on run r24: sign-off ended in ``SIGNOFF PASS``
-with 0.006 ns of setup slack at ss and 0.066 ns of hold slack at ff, and the
-project's checks passed. These are the views of release 1.1.1.
-
-The RTL after release 1.1.1 changes only the deskew's comparisons of shot
-tags (design review DR24). Its pins, clocks, modes and configuration are
-those of release 1.1.1. Its layout, run r25, is not signed off, because the
-record port's budget on ``rec_data[55]`` misses by 0.060 ns at ss,
-so no view of it is offered here. Take the views of release 1.1.1 until a
-signed-off layout of that RTL replaces them.
+run r26 (flow ``9450f7e``, RTL and constraints ``37a30f2``), unless another run
+is named. Run r26 is run r25's layout, made from an empty build folder, with
+its late ECO, final database and GDS made again by the flow of ``9450f7e``,
+and ``make signoff`` was run on the result. The block is signed off on run
+r26: sign-off ended in ``SIGNOFF PASS`` with 0.171 ns of setup slack and
+2.259 ns on the record port's budget at ss and 0.046 ns of hold slack at ff,
+and the project's checks passed.
 
 Views
 -----
@@ -129,7 +122,7 @@ line the chip's met5 straps up with them.
      - 24.48
      - 10.12 to 3168.48
 
-In run r24, sign-off put the block at 110.7 mW in the workload run at tt, of
+In run r26, sign-off put the block at 111.0 mW in the workload run at tt, of
 which the eight SRAMs take 40.0 mW (their Liberty power plus the 0.56 mW that
 sign-off adds to each). Its static IR drop was 0.025% on ``VGND`` and 0.017% on
 ``VPWR`` with ideal supplies on the met5 pins, so the drop in your grid comes
@@ -180,50 +173,50 @@ pins (SRAMs and clock gates left out), with each corner's parasitics.
    * - ``core_clk``
      - ss_100C_1v60
      - 9,720
-     - 2.939
-     - 3.098
-     - 3.315
-     - 0.376
+     - 2.890
+     - 3.081
+     - 3.270
+     - 0.380
    * - ``core_clk``
      - ff_n40C_1v95
      - 9,720
-     - 1.141
-     - 1.205
-     - 1.293
-     - 0.153
+     - 1.094
+     - 1.201
+     - 1.277
+     - 0.183
    * - ``rx_clk0`` to ``rx_clk3``
      - ss_100C_1v60
      - 651 each
-     - 1.769 to 1.946
-     - 1.880 to 2.003
-     - 1.933 to 2.080
-     - 0.122 to 0.213
+     - 1.804 to 1.958
+     - 1.885 to 2.048
+     - 1.975 to 2.275
+     - 0.172 to 0.317
    * - ``rx_clk0`` to ``rx_clk3``
      - ff_n40C_1v95
      - 651 each
-     - 0.623 to 0.678
-     - 0.660 to 0.702
-     - 0.690 to 0.753
-     - 0.055 to 0.095
+     - 0.633 to 0.680
+     - 0.663 to 0.712
+     - 0.690 to 0.811
+     - 0.057 to 0.131
    * - ``ring_clk``
      - ss_100C_1v60
      - 697
-     - 1.796
-     - 1.868
-     - 1.984
-     - 0.187
+     - 1.774
+     - 1.845
+     - 1.942
+     - 0.168
    * - ``ring_clk``
      - ff_n40C_1v95
      - 697
-     - 0.674
-     - 0.701
-     - 0.739
-     - 0.065
+     - 0.667
+     - 0.693
+     - 0.726
+     - 0.059
 
 The timing model gives the ``core_clk`` tree from a sharp edge at the pin,
-without the driver: 2.501 to 2.877 ns at ss and 0.969 to 1.122 ns at ff. The
+without the driver: 2.462 to 2.835 ns at ss and 0.942 to 1.106 ns at ff. The
 difference is the ``buf_4`` and its slew, for which the last buffer of your own
-tree stands in. The registers on the port paths arrive within 0.107 ns of the
+tree stands in. The registers on the port paths arrive within 0.186 ns of the
 mean at ss (sign-off allows 0.5 ns). Every tree is within the specification's
 insertion and skew limits at ss and ff.
 
@@ -233,8 +226,8 @@ balance them with anything. Route each clock with its own data instead, so that
 the data stays inside its window at the pin.
 
 In ``scan_shift`` every tree hangs from the ``core_clk`` pin through the lane
-and ring test muxes. Over all 13,021 registers the insertion is 2.939 to 4.004
-ns (mean 3.256) at ss and 1.141 to 1.527 ns (mean 1.255) at ff.
+and ring test muxes. Over all 13,021 registers the insertion is 2.890 to 4.444
+ns (mean 3.317) at ss and 1.094 to 1.665 ns (mean 1.279) at ff.
 
 Port budgets
 ------------
@@ -355,7 +348,7 @@ To shift the chains:
    ``scan_out[n]`` after as many rising edges as the chain has flops.
 
 ``make check-scan`` shifted all twelve chains through the final netlist of run
-r24 this way with every compared bit right, and every one of the 13,021 scan
+r26 this way with every compared bit right, and every one of the 13,021 scan
 flops took its scan input at every edge. The scan stage writes the chain
 order into ``build/rossland_esr/reports/scan_chains.tsv``. Only shifting is
 constrained. The constraints have no capture mode.
@@ -374,8 +367,8 @@ the loads and the derates. Use the model as follows:
   model's clock tree arcs off its clock-to-output arcs.
 - Each output has one clock-to-output arc, taken from its latest path, so an
   output can change earlier than the model shows. At ``rec_data[0]`` the flat
-  block changes 4.103 ns after the clock at the pin at ss, where the model
-  says 5.305 ns (1.499 against 1.919 ns at ff). Check hold into the
+  block changes 4.009 ns after the clock at the pin at ss, where the model
+  says 5.827 ns (1.470 against 2.150 ns at ff). Check hold into the
   point-cloud processor with the earliest figures of
   ``rossland_esr_model_check.txt``, or with the netlist and SPEF.
 
@@ -392,10 +385,10 @@ block at each corner, both without derates and with the same parasitics.
    * - Clock tree, earliest and latest
      - equal within 0.001 ns
    * - Clock to output, latest
-     - 0.015 to 0.074 ns later in the model, which drives the net's lumped
+     - 0.018 to 0.057 ns later in the model, which drives the net's lumped
        capacitance
    * - Clock to output, earliest
-     - up to 1.852 ns later in the model at ss, 0.689 ns at ff
+     - up to 1.819 ns later in the model at ss, 0.680 ns at ff
 
 SRAM model
 ----------
@@ -417,7 +410,7 @@ inputs changed, writes the views from the final database, and then reads each
 view back with the tool that consumes it. Each check prints ``PASS`` or
 ``FAIL``, and the target fails on any ``FAIL``, also when a check can't run.
 ``HANDOFF_THREADS`` (4 unless set) sets the threads of every session. On the
-r24 database the views took 4 min 23 s to write and the read-back 2 min 20 s.
+r26 database the views took 6 min 9 s to write and the read-back 2 min 47 s.
 
 .. list-table::
    :header-rows: 1
@@ -432,12 +425,12 @@ r24 database the views took 4 min 23 s to write and the read-back 2 min 20 s.
        met1 to met4 are obstructed over the whole block and met5 is not.
    * - Netlist
      - OpenSTA
-     - It links, with as many instances as the database (487,072). Only fill
+     - It links, with as many instances as the database (487,009 in run r26). Only fill
        and tap cells, which have no Liberty view, stay black boxes.
    * - SPEF
      - OpenSTA, on the netlist
      - It reads without a warning, and only ties and unloaded outputs lack
-       parasitics (319 drivers at each corner in run r24, all tie cells or
+       parasitics (319 drivers at each corner in run r26, all tie cells or
        outputs that drive nothing).
    * - SDC
      - OpenSTA, on the netlist
@@ -460,7 +453,7 @@ What was not run
 
 - There is no typical corner view, and no timing model of ``scan_shift``.
 - The GDS is copied, not read back. Sign-off's DRC and LVS passed on it in run
-  r24.
+  r26.
 - The abstract was not placed in a chip, and the timing model was not used in
   a chip-level timing run.
 - The model check compares twelve ports at each corner, not every port.

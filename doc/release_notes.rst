@@ -15,12 +15,12 @@ of lane 3 rejoining in short shots, 15 of which fail on release 1.1.1, and
 ``make check-lane-reset`` holds the lane reset's assertion to a lane clock
 edge (DR22) and fails on release 1.1.
 
-It is **not a release** and **not signed off**: its layout, run r25, fails
-one item of sign-off's slack check, the record port's budget on
-``rec_data[55]``, by 0.060 ns at ss (``runs/r25-shot-order.rst``).
-The flow gained a late ECO stage, which repeats the lane clock muxes' long
-test-clock feeds (their slew failed sign-off before it) and repairs setup on
-extracted parasitics.
+Its layout, run r26, is **signed off** (``make signoff`` ended in
+``SIGNOFF PASS rossland_esr: 29 passed``, ``runs/r26-port-chains.rst``), but
+no release of it has been made yet. The flow gained a late ECO stage, which
+repeats the lane clock muxes' long test-clock feeds and rebuilds every
+output port's buffer chain that detours (run r25's record port budget on
+``rec_data[55]`` missed by 0.060 ns at ss through a 4.6 mm chain).
 
 
 Rossland-ESR 1.1.1
