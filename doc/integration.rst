@@ -16,7 +16,7 @@ its late ECO, final database and GDS made again by the flow of ``9450f7e``,
 and ``make signoff`` was run on the result. The block is signed off on run
 r26: sign-off ended in ``SIGNOFF PASS`` with 0.171 ns of setup slack and
 2.259 ns on the record port's budget at ss and 0.046 ns of hold slack at ff,
-and the project's checks passed.
+and the project's checks passed. These are the views of release 1.1.2.
 
 Views
 -----

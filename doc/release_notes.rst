@@ -1,26 +1,122 @@
 Release notes
 =============
 
-After 1.1.1
------------
+Rossland-ESR 1.1.2
+------------------
 
-The RTL after release 1.1.1 (commit ``37a30f2``) mends defect DR24 of the
-design review: lane 3 within the skew allowance, enabled or out of a flush in
-shots of 2 to 5 words, could stop two shots ahead of the other lanes or at
-an older shot's marker and stay out while the shots stayed short. A waiting
-lane now passes markers up to 16 shots behind the current one, and a
-candidate whose marker is 1 to 15 shots ahead of another's keeps it through
-the boundary (interface, Deskew and merge). ``make sweep`` runs 38 bench runs
-of lane 3 rejoining in short shots, 15 of which fail on release 1.1.1, and
-``make check-lane-reset`` holds the lane reset's assertion to a lane clock
-edge (DR22) and fails on release 1.1.
+This is release 1.1.2 of ``rossland_esr``, which mends defect DR24 of
+release 1.1.1. It is **signed off**: run r26 laid it out (run r25's stages
+from an empty build folder up to the slew ECO, then the late ECO, final and
+GDS stages of the flow of ``9450f7e``), and ``make signoff`` ended in
+``SIGNOFF PASS rossland_esr``, with the locked limits and no open item, and
+the project's own checks and the hand-off views' read-back passed.
 
-Its layout, run r26, is **signed off** (``make signoff`` ended in
-``SIGNOFF PASS rossland_esr: 29 passed``, ``runs/r26-port-chains.rst``), but
-no release of it has been made yet. The flow gained a late ECO stage, which
-repeats the lane clock muxes' long test-clock feeds and rebuilds every
-output port's buffer chain that detours (run r25's record port budget on
-``rec_data[55]`` missed by 0.060 ns at ss through a 4.6 mm chain).
+Contents
+~~~~~~~~
+
+The same parts as release 1.1.1. The pins, outline, clocks, modes and
+configuration layout are unchanged.
+
+Changes since 1.1.1
+~~~~~~~~~~~~~~~~~~~
+
+- Deskew (DR24): lane 3 within the skew allowance, enabled or out of a
+  flush in shots of 2 to 5 words, could stop two shots ahead of the other
+  lanes or at an older shot's marker and stay out while the shots stayed
+  short. A waiting lane now passes markers up to 16 shots behind the current
+  one, and a candidate whose marker is 1 to 15 shots ahead of another's
+  keeps it through the boundary (interface, Deskew and merge).
+- Bench: ``make sweep`` runs 38 bench runs (264 cases) of lane 3 rejoining
+  in short shots after an enable, a lane reset and a core reset; 15 of them
+  fail on release 1.1.1.
+- Checks: ``make check-lane-reset`` holds the lane reset's assertion to a
+  lane clock edge (DR22) and fails on release 1.1's database.
+- Flow: a late ECO stage after the slew ECO repeats the lane clock muxes'
+  long test-clock feeds and rebuilds every output port's buffer chain that
+  runs more than 200 um beyond straight, with a buffer beside the driving
+  cell, the port buffer beside the pin and repeaters between.
+
+Figures and verdict
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from run r26 (RTL ``37a30f2``, flow ``9450f7e``, 10
+threads, ``runs/r26-port-chains.rst``). The README's table lists every
+target with its figure. The main ones are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run r26
+   * - Setup, ss, ``func`` and ``scan_shift``
+     - 0
+     - +0.171 ns, the worst of both modes
+   * - Record port budget at ss
+     - 0
+     - +2.259 ns
+   * - Hold, every mode and corner
+     - 0
+     - +0.046 ns
+   * - ``core_clk`` insertion and skew at ss
+     - 3.8 ns, 0.7 ns
+     - 3.270 ns, 0.380 ns
+   * - ``ring_clk`` and lane clocks at ss
+     - 3.0 ns, 0.5 ns
+     - at most 2.276 ns, skew at most 0.318 ns
+   * - Gray pointer buses, spread and delay
+     - 2.0 ns, 10 ns
+     - 0.653 ns, 4.334 ns
+   * - Slew and capacitance, every corner
+     - none over
+     - none over
+   * - Antenna rule
+     - no net over
+     - none over
+   * - DRC, LVS, IR drop
+     - clean, 3%
+     - clean, 0.025%
+   * - Power, workload at tt
+     - recorded
+     - 111.0 mW
+
+Run r26 ended in ``SIGNOFF PASS rossland_esr: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record``, with its lock check passed.
+``make checks`` passed every check, and ``make handoff`` wrote every view and
+read each back. On the same database ``signoff run
+signoff/rossland_esr.toml --release`` ended in ``SIGNOFF PASS rossland_esr:
+30 passed; not applicable: frozen, rebuilt, levels, faults``, its record
+check passing all 16 items against ``runs/signoff.csv`` (50 minutes at five
+jobs). The release commit is the one titled "Release
+1.1.2 of rossland_esr, signed off".
+
+Known limits
+~~~~~~~~~~~~
+
+Nothing fails. These stand, each with its reason:
+
+- Sign-off's mutant draw leaves survivor 16, the deskew's hold-back rule of
+  DR24 held off: sign-off's twelve bench runs pass on it. ``make sweep``
+  fails 27 of its 38 runs on that mutant, but the sweep is not among the
+  runs that sign-off's mutant check draws on.
+- The sweep checks the short shots after a reset only for form, since the
+  bench model takes a lane back only once its flush has ended, while the
+  deskew can take it up to three lane cycles earlier; its lane-reset cases
+  with lane 3 behind pass on release 1.1.1 too.
+- Figures that rest on the SRAM are estimates, since its Liberty view is
+  typical only.
+- The cell count (47,627 synthesized) is 25% over the plan's estimate; the
+  locked planned size (76,000) is twice the requirements' "about 38,000".
+- The bench does not check lane 3's out-of-alignment drops in the reset
+  sweeps.
+- The lane reset tearing of DR22 is mended by design (the reset is sampled
+  at a clock edge) and held by a structural check; no test or proof shows
+  the torn write itself.
+- Global placement leaves the port buffers far from their pins (up to
+  0.9 mm for lane inputs, whose paths pass); the late ECO rebuilds only the
+  output chains.
+- Run r26 was made at 10 threads only and not rebuilt from a clean clone.
+- What the hand-off views leave out is listed in the integration notes.
 
 
 Rossland-ESR 1.1.1
@@ -137,7 +233,7 @@ Nothing fails. These stand, each with its reason:
 - Defect DR24 of the design review was found in release 1.1.1 after its
   sign-off: the claim above that a lane rejoins at its next marker for
   shots of any length does not hold for shots of 2 to 5 words. It is
-  mended after 1.1.1, in RTL that is not yet signed off.
+  mended in release 1.1.2; use 1.1.2.
 
 
 Rossland-ESR 1.1

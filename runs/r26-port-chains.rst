@@ -174,3 +174,18 @@ Not done: a rebuild from a clean clone (runs r25 and r26 began in an empty
 build folder, not a clean clone); holding the port buffers beside their pins
 in global placement, which would take the detours away at their source but
 changes every stage from global placement on.
+
+Release bars
+------------
+
+On the same database, with no stage input changed since ``9450f7e``,
+``signoff run signoff/rossland_esr.toml --release -j 5 --out
+build/signoff/release`` took 50 minutes beside a CI run and ended in:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2972 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rossland_esr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is release 1.1.2.

@@ -46,3 +46,5 @@ r25-first-pass,37a30f2,gds,-0.039,,,0,0,,,,,,,,,,"deskew shot order (DR24), empt
 r25-late-eco,05be7ed,gds,-0.060,,,0,,,,,,,,,,,"late ECO: test feeds repeated halfway, resizer setup repair on extracted parasitics with the constraints read after them; electrical passes; slack fails only rec_data[55] at -0.060 ns; not signed off"
 r26-port-chains-first,b245450,gds,0.171,,,0,0,,,,,,,,,,"late ECO rebuilds output port chains that detour over 200 um (23 record data outputs, 3 scan outputs) on r25's database: record port +2.259 ns, slack 48 of 48 and DRC pass; electrical fails slew on 7 pins at ss (scan_out chains' first repeater 480 to 640 um from their lane registers, 1.139 ns); stopped there"
 r26-port-chains,9450f7e,gds,0.171,0,0.046,0,0,816793,0.046,3.694,0.393,0.046,3.270,0.380,1.277,0.183,"buffer beside each rebuilt chain's driving cell: SIGNOFF PASS rossland_esr, 29 passed, no pending row (make signoff 73 min); make checks and make handoff pass; record port +2.259 ns (rec_data[49]); mutant survivor 16 fails 27 of 38 sweep runs"
+r26-release-bars,270153f,gds,,,,,,,,,,,,,,,"signoff run --release -j 5 on run r26's database (no stage input changed since 9450f7e): SIGNOFF PASS rossland_esr, 30 passed, record 16 of 16; 50 min beside a CI run"
+c19-ci-clean-clone,270153f,scan,,,,,,,,,,,,,,,"make ci from a clean clone, empty HOME, default threads, beside the release-bar run at five jobs: all PASS in 29.6 min"

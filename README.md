@@ -19,7 +19,7 @@ slices of zones 4 to 7. `doc/layout_placed.png` shows the same placement
 
 ## Targets and results
 
-The current RTL (37a30f2) is **signed off** on run r26. Run r26 is run r25's
+The current RTL (37a30f2) is release 1.1.2, **signed off** on run r26. Run r26 is run r25's
 layout (laid out from an empty build folder with the locked limits beside
 it, at 10 threads) with the late ECO, final and GDS stages made again by the
 flow of 9450f7e, whose late ECO rebuilds every output port's buffer chain
@@ -118,17 +118,18 @@ reason:
 
 ## Releases
 
-Release 1.1.1 is **signed off**, but has defect DR24, found after its
-sign-off and mended at 37a30f2, whose layout (run r26) is signed off; no
-release of it has been made yet. On release 1.1.1's database (run r24)
-`signoff run signoff/rossland_esr.toml --release` ended in `SIGNOFF PASS
-rossland_esr: 30 passed` (record 16 of 16 against the `runs/signoff.csv` of
-that time). `doc/release_notes.rst` lists its changes since 1.1 and its
-known limits. The release commit is ed661c7 ("Release 1.1.1 of
-rossland_esr, signed off").
+Release 1.1.2 is **signed off**: the current RTL (37a30f2) on run r26, whose
+figures are above. On its database `signoff run signoff/rossland_esr.toml
+--release` ended in `SIGNOFF PASS rossland_esr: 30 passed` (record 16 of 16
+against `runs/signoff.csv`). `doc/release_notes.rst` lists its changes
+since 1.1.1 and its known limits. The release commit is the one titled
+"Release 1.1.2 of rossland_esr, signed off".
+
+Release 1.1.1 (commit ed661c7, run r24) was signed off, but has defect
+DR24, found after its sign-off and mended in 1.1.2; use 1.1.2.
 
 Release 1.1 (commit 0b78d58, run r23) was signed off, but has the defects
-DR18 to DR23, found after its sign-off and mended in 1.1.1; use 1.1.1. Its
+DR18 to DR23, found after its sign-off and mended in 1.1.1; use 1.1.2. Its
 database is not kept.
 
 Release 1.0 (commit 394ce80, "Release 1.0 of rossland_esr, not signed
@@ -203,8 +204,9 @@ Open:
   machine shared with a layout run (run c16) and with a sign-off run (run
   c17 on d2f238c, default threads), about the 20 aimed at. With the bench
   sweep it took 28.7 minutes on a machine busy with a layout run (run c18
-  on 30c50bb). Global placement and its repair are most of it, so a slower
-  machine can pass 20.
+  on 30c50bb) and 29.6 minutes beside the release-bar run of release 1.1.2
+  (run c19 on 270153f). Global placement and its repair are most of it, so
+  a slower machine can pass 20.
 
 ## Using it
 
